@@ -1,0 +1,854 @@
+=======================
+Emory-DPD Specification
+=======================
+
+1 Design
+========
+
+Emory-DPD is the digital predistortion actuator of one transmit chain of a
+5G radio unit. It takes two bands of 16-bit I/Q samples at 307.2 MS/s,
+interpolates each by four, shifts each by its own frequency offset and adds
+them into one composite stream of up to one sample per core cycle. A memory
+polynomial of K taps, whose complex gains are read from envelope-addressed
+tables, and two IM3 cancellation terms act on the composite, and the result
+is rounded, saturated and driven to the RF-DAC port. Two observation filters
+bring the feedback-ADC stream of each band back to zero frequency and
+decimate it by four for capture. Software reaches every function over APB.
+
+The block is hardened as one flat level on ASAP7, with the top module
+``dpd``. The tap count K is the parameter ``NUM_TAPS`` (planned 6, range 2
+to 7) and is the sizing parameter of the block. A flat level was chosen
+because the planned size fits one sign-off run, and because the 256-bit
+table buses and the composite fan-out cross every unit boundary of the core.
+Its sign-off configuration is ``signoff/dpd.toml``, and the specification's
+limits stand in ``signoff/dpd.limits.toml``.
+
+The targets of the block are listed below.
+
+=============================  ===============================================================
+Target                         Value
+=============================  ===============================================================
+Core clock ``clk``             709 ps (1.41 GHz) at SS, 0.63 V, 100 C, with 5% OCV
+APB clock ``pclk``             10 ns, asynchronous to ``clk``
+Throughput                     a composite sample in any cycle, never stalled
+Workload rate at the DAC port  at least 1,228.8 MS/s
+Latency                        12 cycles from composite register to DAC port register
+                               (the specification's limit is 14)
+Size                           about 84,000 placed cells and 10 SRAMs
+Uncertainty                    21 ps setup, 8 ps hold
+Modes                          functional (``func``) and scan shift at 100 MHz (``shift``)
+Static IR drop                 2.5% on each rail
+Vt mix after recovery          SLVT at most 28%, RVT at least 35% of the placed cells
+Routing layers                 signals on M2 to M7, M8 and M9 for power
+Outline                        1.2:1, wider than tall, 63% starting utilization
+Keep-out                       30 x 30 um at the southeast corner
+=============================  ===============================================================
+
+Hold is checked at SS and FF, and the sign-off command judges the block in
+both modes at SS, TT and FF. The ports, registers and the behaviour seen at
+them are specified in the Emory-DPD Interface document. What the chip
+integration must provide is in the Emory-DPD Integration Notes.
+
+2 Data Flow and Units
+=====================
+
+Samples flow from west to east. Each band enters a FIFO, is interpolated
+1:4, rotated by its offset and added into the composite register. From
+there the envelope unit addresses the three gain tables of the active bank,
+the taps multiply the delayed composite by the summed gains, and the tap sum
+and the IM3 terms are rounded and saturated into the DAC register. The
+observation filters and the capture unit sit beside this path and never
+hold it up.
+
+The units and their planned sizes at K = 6 are listed below. Cell counts are
+synthesized estimates before scan, clock tree and repair.
+
+======================  ======================  =====================  =============  ==========================================================
+Unit                    Module                  Instance               Planned cells  Function
+======================  ======================  =====================  =============  ==========================================================
+Band combiner A         ``dpd_combiner``        ``u_combiner_a``       7,000          input FIFO, 1:4 interpolator, 24-bit NCO, rotator
+Band combiner B         ``dpd_combiner``        ``u_combiner_b``       7,000          the same for band B
+Pair issue              ``dpd_issue``                                                 pairing, apply acceptance, pair counter, FIFO flags
+Envelope unit           ``dpd_envelope``        ``u_envelope``         1,500          squared magnitude, 6-bit address, lag 1 and lag 2
+Gain tables             ``dpd_gain_tables``     ``u_gain_tables``      2,500          six table wrappers, bank select, write and read-back port
+Taps                    ``dpd_taps``            ``u_taps``             20,000         lag sums, K complex multiplies, delay line, tap reduction
+IM3 generator           ``dpd_im3``             ``u_im3``              16,000         x1^2 conj(x2), x2^2 conj(x1), coefficient products
+Output                  ``dpd_output``          ``u_output``           2,000          final add, rounding, saturation, DAC register
+Observation filter A    ``dpd_obs_filter``      ``u_obs_filter_a``     4,500          input register, NCO at minus the offset, 4:1 decimator
+Observation filter B    ``dpd_obs_filter``      ``u_obs_filter_b``     4,500          the same for band B
+Capture                 ``dpd_capture``         ``u_capture``          1,500          four capture wrappers, trigger, packing, read port
+APB registers           ``dpd_regs``            ``u_regs``             3,500          APB slave, staged configuration, interrupt
+Core control            ``dpd_core_ctrl``       ``u_core_ctrl``                       command handling and apply on the core side
+======================  ======================  =====================  =============  ==========================================================
+
+The 3,500 cells on the APB registers cover all the control, that is
+``dpd_regs``, ``dpd_core_ctrl``, ``dpd_issue`` and the crossing modules.
+Every complex product is built from three real multipliers. The data-side
+pre-addition (I + Q of the composite) is formed once per sample and travels
+down the delay line, and the gain-side sums are formed in the lag-sum stage,
+so the multiplier stages carry no extra adder. At about 1,000 cells for each
+real multiplier of 18 or 19 bits with its share of adders and registers, the
+taps hold 18 multipliers and the IM3 generator 16. The plan comes to about
+71,000 synthesized cells, which the expected 15% of scan, clock tree and
+repair takes to about 82,000 placed. The tap count is set after the first
+synthesis, from the measured count of each unit, so that the placed count
+comes nearest 84,000. The synthesized counts by unit are given in
+``runs/``.
+
+SRAMs, clock gates and synchronizers are instantiated only through the
+wrappers ``dpd_sram_gain``, ``dpd_sram_capture``, ``dpd_clock_gate`` and
+``dpd_sync`` (with ``dpd_reset_sync`` for the resets). The four-phase
+crossing is built from ``dpd_handshake_req`` and ``dpd_handshake_ack``, and
+the rotator sine table ``dpd_nco_table`` is generated by
+``scripts/gen_nco_table.py``. Arithmetic blocks such as the carry-save
+compressors and split multipliers have files of their own with the
+``dpd_`` prefix.
+
+3 Arithmetic and Formats
+========================
+
+The RTL is bit-exact to the model in ``model/``. This section fixes every
+rounding point and width. The products of all taps and the IM3 terms are
+reduced in carry-save form and meet one carry-propagate adder, as in
+"VLSI Designs for Redundant Binary-Coded Decimal Addition", section 2, and
+the carry-save multipliers of "Digit-Serial Arithmetic", section "LSDF
+Multiplication". Results are exact integers, so the order of the reduction
+does not change them.
+
+3.1 Formats and Rounding
+------------------------
+
+Band inputs, observation input and DAC output are 16-bit two's-complement
+I/Q words packed as {I[15:0], Q[15:0]} with I in bits 31:16. Gains and IM3
+coefficients are complex Q2.14 words packed the same way. Every rounding and
+saturation acts on each component of a complex value::
+
+    rnd(v, s) = sign(v) * floor((|v| + 2^(s-1)) / 2^s)
+              = (v + 2^(s-1) - (v < 0)) >>> s
+    sat_n(v)  = min(max(v, -2^(n-1)), 2^(n-1) - 1)
+
+Rounding is to nearest with ties away from zero. Only the DAC output and the
+decimated observation samples saturate. Every other result is sized so that
+it cannot overflow.
+
+3.2 Band Combiners and Composite
+--------------------------------
+
+Each band b (A or B) keeps a history s(m) of its popped samples, 16 bits per
+component, zero at reset and zero for every index before the first popped
+sample. For pair m the interpolator gives the four phases j = 0 to 3::
+
+    u(4m + j) = rnd( sum_{i=0..3} c[j][i] * s(m - 3 + i), 7 )
+
+The coefficients, a Catmull-Rom cubic at t = 0, 1/4, 1/2 and 3/4 in units of
+1/128, are given in the following table.
+
+=====  =======  =======  =======  =======
+Phase  c[j][0]  c[j][1]  c[j][2]  c[j][3]
+=====  =======  =======  =======  =======
+0      0        128      0        0
+1      -9       111      29       -3
+2      -8       72       72       -8
+3      -3       29       111      -9
+=====  =======  =======  =======  =======
+
+The result u is 17 bits and never saturates (\|u\| <= 40,960, reached in
+phase 2, whose coefficient magnitudes add up to 160).
+
+The NCO of each band is a 24-bit accumulator ``acc``, zero at reset and held
+at zero while the band is disabled. Composite sample n uses the phase
+acc(n), and then acc(n + 1) = acc(n) + F(n) mod 2^24, where F(n) is the
+band's FREQ word in force at sample n. The accumulator advances on every
+issued composite sample while the band is enabled.
+
+The rotator uses the phase index p = acc[23:16] and a quarter-wave table of
+65 entries, Qt[i] = rnd_half_away(16384 * sin(2 pi i / 256)) for i = 0 to 64,
+computed in double precision (Qt[0] = 0, Qt[64] = 16384). With q = p[7:6]
+and r = p[5:0], sinv(p) is Qt[r], Qt[64 - r], -Qt[r] and -Qt[64 - r] for
+q = 0, 1, 2 and 3, and cosv(p) = sinv((p + 64) mod 256). The rotated band
+sample is::
+
+    xI = rnd(uI * cosv(p) - uQ * sinv(p), 14)
+    xQ = rnd(uI * sinv(p) + uQ * cosv(p), 14)
+
+It is 17 bits and never saturates (\|x_b\| <= 57,926). The composite is
+x(n) = x_A(n) + x_B(n), 18 bits, and cannot overflow (\|x\| <= 115,852).
+A disabled band contributes zero. In the IM3 terms x1 = x_A and x2 = x_B.
+
+3.3 Predistortion
+-----------------
+
+The envelope is e(n) = xI^2 + xQ^2 (35 bits, unsigned) and the table address
+is a(n) = min(63, floor(e(n) / 2^S(n))), where S is ENV_SHIFT (6 bits) in
+force at sample n. A shift of 35 or more gives address 0. The lag addresses
+a(n - 1) and a(n - 2) are zero after reset and advance only on issued
+composite samples, as does the composite delay line x(n - k), k = 0 to K - 1.
+
+The gain of tap k sums the three lag tables of the bank B(n) in force at
+sample n::
+
+    G_k(n) = sum_{l=0..2} T[l][B(n)][a(n - l)][k]        (18-bit complex, exact)
+
+Entry [k] is bits [32k+31:32k] of the 256-bit table word, a complex Q2.14
+gain.
+
+The IM3 terms are formed from the rotated bands::
+
+    sq1 = rnd(x1(n)^2, 15)        p1 = rnd(sq1 * conj(x2(n)), 16)
+    sq2 = rnd(x2(n)^2, 15)        p2 = rnd(sq2 * conj(x1(n)), 16)
+
+All four are 18 bits and never saturate (\|sq\| <= 102,410, \|p\| <= 90,524).
+With C1 and C2 the IM3_COEF1 and IM3_COEF2 words in force at sample n, the
+output is::
+
+    acc(n) = sum_{k=0..K-1} G_k(n) * x(n - k) + C1 * p1(n) + C2 * p2(n)
+    y(n)   = sat_16( rnd(acc(n), 14) )
+
+The sum is exact and fits 40 signed bits. ``dac_data`` carries {yI, yQ}, one
+word for each issued composite sample, in order.
+
+3.4 Rounding Points
+-------------------
+
+The rounding points and widths of the datapath are summarized below. The
+bounds are the largest magnitudes that any input can give, per component,
+and the model checks them on worst-case patterns.
+
+=========================  ==========================  ==========  ======================
+Quantity                   Operation                   Width       Bound or limit
+=========================  ==========================  ==========  ======================
+Interpolated band u        rnd(sum c s, 7)             17          \|u\| <= 40,960
+Rotated band x_b           rnd(u (cos + j sin), 14)    17          \|x_b\| <= 57,926
+Composite x                x_A + x_B                   18          \|x\| <= 115,852
+Envelope e                 xI^2 + xQ^2                 35          unsigned, exact
+Table address a            min(63, e >> S)             6           saturates at 63
+Tap gain G_k               sum of three lag gains      18          exact
+Squares sq1, sq2           rnd(x_b^2, 15)              18          \|sq\| <= 102,410
+IM3 products p1, p2        rnd(sq conj(x), 16)         18          \|p\| <= 90,524
+Tap and IM3 sum acc        sum of products             40          exact
+DAC output y               sat_16(rnd(acc, 14))        16          saturates
+Observation mix w_b        rnd(z (cos - j sin), 14)    17          never saturates
+Decimated output d_b       sat_16(rnd(sum h w, 4))     16          saturates
+=========================  ==========================  ==========  ======================
+
+4 Pipeline and Latency
+======================
+
+The datapath is a fixed-latency pipeline that carries a valid bit with each
+sample and never stalls. Each stage has one core period, and the SRAM access
+has a stage of its own, with the address registered by the macro at the end
+of S4. The stages from the composite register to the DAC port register are
+given below.
+
+=====  ====================================================================  ===========================================
+Stage  Tap path                                                              IM3 path
+=====  ====================================================================  ===========================================
+S0     composite register x(n), x1(n), x2(n), valid
+S1     I^2 and Q^2 partial products                                          x1^2 and x2^2 partial products
+S2     squared magnitude, carry-propagate                                    squares rounded to 18 bits
+S3     shift and saturation to the address, lag history                      pre-additions of the squares
+S4     address multiplexer into the SRAM pins, which register it             partial products with conj(x2), conj(x1)
+S5     SRAM read, bank multiplexer, read-data register                       product sums
+S6     lag sums to 18-bit gains, with the pre-sums of the gain side          products rounded to 18 bits, coefficients
+                                                                             loaded
+S7     complex multiply, partial products                                    coefficient partial products
+S8     every tap reduced to one carry-save pair                              both terms reduced to one carry-save pair
+S9     taps, IM3 terms and rounding bias joined into one carry-save pair
+S10    carry-propagate add
+S11    rounding and saturation
+S12    DAC port register
+=====  ====================================================================  ===========================================
+
+The composite register loads sample n at an edge E, and the DAC port
+register carries y(n) from edge E + 12. The latency of 12 cycles is binding.
+Where placed timing asks for it, stages may be added up to the
+specification's limit of 14 cycles, with this document and the interface
+changed to the new figure. From the band input
+registers to the composite register the path takes 10 cycles (FIFO,
+interpolator, NCO and rotator), so a band sample reaches the DAC port 22
+cycles after it is registered. The exact rules at the ports are in the
+Emory-DPD Interface, section 3.4.
+
+Lags and tap delays count composite samples, not cycles, so every history
+register advances only on a valid sample. Every register whose old value
+reaches an output is reset to the model's start state: valid bits, phase
+counters, NCO accumulators, FIFO pointers, interpolator and decimator
+histories, the composite delay line, the lag addresses, counters and flags.
+Registers that only carry a sample behind a valid bit that is reset need no
+reset.
+
+The constant ``DRAIN_CYCLES`` (a localparam in ``rtl/dpd.sv``) is the number
+of cycles from the acceptance of an apply to the moment every sample issued
+before the named pair has left the SRAM read stage. An apply is accepted in
+the issue cycle of the last phase of the previous pair, which reaches the
+composite register 8 cycles later and the read-data register 5 cycles after
+that, so ``DRAIN_CYCLES`` is 13. The figure is exact because the pipeline
+never stalls.
+
+5 Band Pairing
+==============
+
+Each band enters through a FIFO of four samples. A band's FIFO is written by
+its valid when the band is enabled in the live configuration and the core is
+out of reset. A sample that arrives at a full FIFO is dropped and sets the
+sticky flag OVERRUN of that band. A disabled band has its FIFO held empty,
+its interpolator history held at zero and its NCO accumulator held at zero,
+and it adds zero to the composite.
+
+A pair is popped when at least one band is enabled, the FIFO of every
+enabled band holds a sample and the combiner is ready. The combiner is ready
+when it is idle or in the cycle of the last phase of the previous pair. A
+pair produces the four composite samples n = 4P + j (j = 0 to 3) in four
+consecutive cycles, and the next pair can follow without a gap, so one
+composite sample per cycle is sustained. Pairs are numbered P = 0, 1, 2 and
+so on from core reset, in the 16-bit counter PAIR_COUNT, which wraps.
+
+Because pairs are formed by sample index and not by cycle, a skew of up to
+two band samples between the two valids is absorbed without loss. The
+sticky flag UNDERRUN of band b is set in any cycle in which both bands are
+enabled, the FIFO of band b is empty and the FIFO of the other band is full,
+that is when a pair is due and band b has no sample. The FIFO output word of
+each band in each pair is the band reference for capture, so its latency to
+the DAC port is fixed.
+
+6 Configuration Apply
+=====================
+
+The configuration registers written over APB are held in the APB domain
+(the staged configuration). The core holds the live configuration, which has
+the same reset values (BAND_CTRL = 3, all other fields 0, active bank 0). An
+access to APPLY moves the whole staged configuration, with the swap bit, to
+the core in one handshake. CAP_WORDS is not part of it and is taken at each
+capture start.
+
+The core accepts an apply at a pair boundary, in a cycle in which it could
+pop a pair (idle, or the cycle of the last phase of the previous pair). If
+the named pair of the previous apply is still on its way to the last stage
+that loads from it, acceptance waits until it has arrived. An apply thus
+never waits for traffic. The first pair popped after acceptance is the named
+pair P, and APPLY_INDEX returns P. When no traffic runs, P is the next pair
+to be issued. Every field takes effect
+at composite sample 4P. The band enables act on the pairing of pair P, FREQ
+at the NCO, ENV_SHIFT at the envelope, the active bank at the tables and the
+IM3 coefficients at the IM3 generator. Each stage loads its new copy when
+sample 4P reaches it, by a load strobe delayed by the depth of the stage,
+which is exact because the pipeline never stalls. OBS_DELAY and the
+observation offsets act at the observation filters as section 8 states.
+
+If the swap bit is 1, the active bank flips for samples from 4P on. The bank
+swap is a field of the apply, so new tables and new coefficients of one
+adaptation step take effect on the same sample.
+
+Table writes and read-back use the shadow bank, the complement of the active
+bank after the latest accepted apply. After acceptance the core waits
+``DRAIN_CYCLES`` cycles, until every sample issued before P has passed the
+SRAM read, then switches the write bank and only then acknowledges. The
+APPLY access therefore ends only after the switch, and a table write that
+follows it can never reach a bank that a sample still reads, whether or not
+traffic runs. The wait needs no new sample.
+
+Note that the cycle of acceptance is not visible at the ports. A band that
+an apply enables or disables starts or stops taking samples from that cycle,
+so band enables are best changed while the band in question carries no
+traffic.
+
+7 Gain Tables and Banks
+=======================
+
+The tables hold T[l][b][addr], a 256-bit word for lag l (0 to 2), bank b (0
+or 1) and envelope bin addr (0 to 63). Tap k uses bits [32k+31:32k] as a
+complex Q2.14 gain {I, Q}. Bits above 32K are written as zero and never read.
+Each lag and bank is one ``fakeram7_64x256`` macro, so the six macros are
+the three lags of bank 0 and the three lags of bank 1.
+
+In every valid cycle the three macros of the active bank are read at the
+addresses a(n), a(n - 1) and a(n - 2), one macro for each lag. The shadow
+bank is written or read back over APB through a 256-bit staging register in
+the APB domain (TABLE_DATA0 to TABLE_DATA7), and the write itself is issued
+in the core domain. The bank multiplexer of each lag sits in the SRAM row of
+that lag, so only one 256-bit read bus per lag enters the tap channel.
+
+A table is loaded before traffic by writing bank 1 through the shadow,
+swapping, writing bank 0 and swapping back, or it is updated during traffic
+by writing the shadow bank and applying with the swap bit set.
+
+8 Observation Filters
+=====================
+
+The observation input samples z(i), i = 0, 1, 2 and so on, are counted from
+core reset in the 18-bit counter OBS_COUNT, which wraps. Each is registered
+at the port on ``obs_valid``. For each band b, an NCO accumulator oacc_b,
+zero at reset, turns the stream back by the band's offset::
+
+    w_b(i)      = rnd( z(i) * (cosv(p) - j sinv(p)), 14 ),   p = oacc_b(i)[23:16]
+    oacc_b(i+1) = oacc_b(i) + Fo_b(i) mod 2^24
+
+The 4:1 decimator uses h = [1, 2, 3, 4, 3, 2, 1] with w_b(i) = 0 for i < 0::
+
+    d_b(m) = sat_16( rnd( sum_{t=0..6} h[t] * w_b(4m + 3 - t), 4 ) )
+
+Sample d_b(m) is produced when z(4m + 3) arrives. The decimated index m is
+counted from reset and compared modulo 2^16. The observation filters run
+whether or not a band is enabled.
+
+Fo_b is the observation frequency of band b and is 0 at reset. For an apply
+named at pair P, whose new configuration has OBS_DELAY = D, Fo_b takes the
+new FREQ_b from observation sample i = 4 x ((P + D) mod 2^16). The load
+waits until OBS_COUNT equals that value (compared modulo 2^18), and until
+then the previous value stays. If the observation stream has already passed
+that sample when the apply is accepted, the load waits until the counter
+comes round. STATUS bit OBS_PENDING is set while a load waits. Software must leave at least D + 4 band periods between two applies,
+or the later apply may replace the pending load of the earlier one before it
+takes effect. The model uses the same rule.
+
+9 Capture
+=========
+
+The four capture memories hold band A reference (memory 0), band A
+observation (1), band B reference (2) and band B observation (3). Each holds
+2W samples, where W is CAP_WORDS (0 means 256), two samples a word. Word w
+is {sample 2w + 1 [63:32], sample 2w [31:0]}.
+
+CAPTURE_START is accepted when no capture runs. The first pair popped after
+acceptance is P_t, which CAPTURE_INDEX returns. The reference memory of band
+b stores the FIFO output words of pairs P_t to P_t + 2W - 1. The observation
+memory of band b stores d_b(m) for m = O to O + 2W - 1, where
+O = (P_t + D) mod 2^16 and D is OBS_DELAY of the live configuration. Both
+captures start by sample index, with both counters counted from core reset,
+so the cycle in which the trigger lands does not move the pairing of
+reference and observation samples. D is chosen to cover the loop delay from
+the DAC port through the transmitter and feedback ADC, in decimated samples.
+If the observation stream has already passed O, the capture waits until the
+16-bit index comes round again.
+
+A band that is disabled at P_t has both its memories skipped, and they are
+marked done at once. If both bands are disabled the capture ends at once.
+Each memory has its own done flag, and a capture runs while a started
+capture has a memory that is not done. The memories are read over APB only
+while no capture runs. The write rate is one word every two band periods for
+each memory (307.2 MS/s samples in the radio).
+
+10 Clocks, Resets and Modes
+===========================
+
+Two clocks enter the block. They are listed below.
+
+=========  ==========  =============================================================
+Clock      Period      Domain
+=========  ==========  =============================================================
+``clk``    709 ps      datapath, observation filters, capture, core control
+``pclk``   10 ns       APB slave, staged configuration, staging register, interrupt
+=========  ==========  =============================================================
+
+The clocks are asynchronous to each other. Each has its own reset,
+``rst_n`` for the core and ``presetn`` for the APB domain, both active low
+and asynchronous at the port. Each reset passes a two-flop synchronizer
+(``dpd_reset_sync``) in its own domain and acts there as a synchronous reset,
+because no ASAP7 scan flop has an asynchronous reset. For the same reason
+each clock must run while either reset is asserted. Each domain also has a
+two-flop synchronized copy of the other domain's reset, so that a handshake
+left open by one reset is closed on both sides.
+
+Every command from APB to the core is a four-phase handshake with held data.
+The request and acknowledge are reset low, and the core accepts a request
+only after it has seen that request low once since its own reset, so a
+request held across a core reset is never carried out late. The crossings
+are built as follows.
+
+- The reset inputs and the cross-domain reset copies pass two-flop
+  synchronizers with nothing between the stages.
+- Request and acknowledge pass two-flop synchronizers (``dpd_sync``).
+- Command data, staged configuration and response data are held stable
+  while the request or acknowledge is high, and are sampled only once the
+  synchronized level is seen. They are qualified crossings.
+- The core event levels (capture done, overrun, underrun) pass two-flop
+  synchronizers. They are levels, not pulses.
+
+Every crossing and both reset inputs are bounded in the constraints by a
+``set_max_delay`` of one core period with ``set_false_path -hold``. There are
+no clock groups and no blanket false paths. What a reset of each domain does
+at the ports, and the minimum reset length, are specified in the Emory-DPD
+Interface, section 6.
+
+The sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run
+at 10 ns, and ``scan_en`` and ``test_mode`` are held at 1 by case analysis.
+In ``func`` both are 0.
+
+11 Test
+=======
+
+The block has full scan with 32 chains of at most 600 flops each, and every
+chain holds flops of one clock domain only. The ports ``scan_in[31:0]``,
+``scan_out[31:0]``, ``scan_en`` and ``test_mode`` are declared in the RTL,
+and ``scan_out`` is tied low until the scan stage stitches the chains. The
+flow swaps plain flops for scan flops after the floorplan, so that placed
+timing includes them, and stitches the chains by location after the first
+global placement. No chain ends on the first stage of a synchronizer. The
+number of chains for each domain is set at the first synthesis from its flop
+count, which is given in ``runs/``.
+
+Every clock gate is ``dpd_clock_gate``, which holds one
+``ICGx1_ASAP7_75t_R`` (pins ENA, SE, CLK, GCLK). Its SE pin is driven by
+``scan_en | test_mode``, formed by one OR gate in the top, so every gated
+register shifts in test. A gate serves each enabled register group of about
+16 flops or more, and no single flop is gated. The gated groups are the
+input and history registers on their valids, the interpolator and decimator
+phases, the capture registers, the configuration registers and the APB
+registers. Each gate enable includes the reset of its domain, so that a
+synchronous reset reaches the registers behind it.
+
+12 Memories
+===========
+
+The ten SRAMs are the kit's single-port macros, with their pins on one
+vertical edge on M4 and one typical timing view (read 218 ps, setup and hold
+50 ps). They are listed below.
+
+===================  ====================  ==============  =====  ===============================================================
+Use                  Macro                 Size (um)       Count  Access
+===================  ====================  ==============  =====  ===============================================================
+Gain table           ``fakeram7_64x256``   33.25 x 46.8    6      active bank read each valid cycle, shadow bank written or read
+                                                                  back over APB
+Capture memory       ``fakeram_256x64``    16.72 x 42.0    4      written at 307.2 MS/s, two samples a word, read over APB when
+                                                                  idle
+===================  ====================  ==============  =====  ===============================================================
+
+Both have the pins ``clk``, ``ce_in``, ``we_in``, ``addr_in``, ``wd_in`` and
+``rd_out``. A read registers the address at the rising edge with ``ce_in``
+at 1 and ``we_in`` at 0, and ``rd_out`` is valid after that edge. A write
+takes ``ce_in`` and ``we_in`` at 1. The read data is undefined after a cycle
+with ``ce_in`` low, so every read-data register loads only in the cycle
+after a read. The simulation models in ``rtl/models/`` drive ``rd_out`` to X
+after any edge with ``ce_in`` low or with a write, so that misuse shows.
+
+The floorplan scripts find the macros by their instance names. Gain table
+lag l of bank b is ``u_gain_tables/u_lag<l>_bank<b>/u_sram``, and capture
+memory i is ``u_capture/u_mem<i>/u_sram``.
+
+13 Floorplan
+============
+
+13.1 Outline
+------------
+
+The outline is a rectangle at 1.2:1, wider than tall, at 63% starting
+utilization. Utilization is the synthesized standard-cell and macro area
+over the core area less the keep-out. The outline is set by the floorplan
+script from the area of the first synthesis of the real RTL and is fixed at
+RTL freeze. The derivation below uses the plan's estimate. The synthesized
+figure is given in ``runs/``.
+
+=========================================================  ===============
+Item                                                       Area (um2)
+=========================================================  ===============
+Standard cells, 71,000 at about 0.16 um2                   11,360
+Gain tables, 6 x 33.25 x 46.8                              9,337
+Capture memories, 4 x 16.72 x 42.0                         2,809
+Cells and macros                                           23,506
+Core less keep-out, 23,506 / 0.63                          37,310
+Keep-out, 30 x 30                                          900
+Core                                                       38,210
+=========================================================  ===============
+
+With width 1.2 h and 1.2 h^2 = 38,210 um2, the height is 178.4 um and the
+width 214.1 um. The plan uses a core of 214 x 178 um, which gives 63.2%.
+
+13.2 Regions
+------------
+
+The first floorplan places the units as below, with x from the west edge and
+y from the south edge of the 214 x 178 um core. Region sizes are scaled to
+the real core and sized again from each unit's synthesized area, so that no
+region exceeds about 65% placed density after the expected 15% growth.
+
+============  ===============  ============  ==============================================================  =======
+Region        x (um)           y (um)        Contents                                                        Density
+============  ===============  ============  ==============================================================  =======
+West          0 to 50          84 to 178     band FIFOs, combiner A above combiner B, composite register      55%
+                                             on the east side
+Capture       0 to 50          0 to 84       four capture SRAMs in two columns of two, capture engine         50%
+Bank 0        50 to 83.25      37 to 178     bank 0 gain tables, lag 0 at the top
+Tap channel   83.25 to 148.75  37 to 178     envelope unit at the north end, staging register, bank           53%
+                                             multiplexers, lag sums, taps, delay line, tap reduction, last
+                                             IM3 stage at the south end
+Bank 1        148.75 to 182    37 to 178     bank 1 gain tables, lag 0 at the top
+East          182 to 214       30 to 178     final add, rounding, DAC register, APB registers and control     39%
+                                             at the north end, observation filter B at the south end
+South         50 to 184        0 to 37       observation input registers, observation filter A, IM3           65%
+                                             generator
+Keep-out      184 to 214       0 to 30       nothing on any layer
+============  ===============  ============  ==============================================================  =======
+
+Each lag's two banks sit in one row and face each other across the tap
+channel, so the bank multiplexer of a lag is equally far from both. Bank 0
+macros are mirrored (MY) with their pins facing east, and bank 1 macros are
+placed R0 with their pins facing west. The capture SRAMs stand at the
+southwest corner in two columns of two, the left ones mirrored, with their
+pins facing a shared channel of 6.5 um, next to both of their sources (the
+band references at the FIFO outputs and the observation filters). Every
+macro has a halo and sits on the manufacturing grid and on track.
+
+The macros block M1 to M4, and over a column only M6 runs east and west, so
+the traffic across the columns is kept small. The composite and its
+pre-sum cross bank 0, one carry-save pair crosses bank 1, and only
+``pwdata`` reaches the staging register in the channel.
+
+13.3 Keep-out
+-------------
+
+A keep-out of 30 x 30 um at the southeast corner is left for the DAC
+sampling-clock PLL. It gets a hard placement blockage and routing blockages
+on M1 to M9, and holds no rows, straps, pins or cells.
+
+13.4 Pins
+---------
+
+Each interface has its own edge, chosen from the data flow. The pin sides
+are listed below.
+
+=====================  =========================================================  ======================================
+Interface              Ports                                                      Edge
+=====================  =========================================================  ======================================
+Band A, band B         ``band_a_*``, ``band_b_*``                                 west, beside the combiners
+DAC                    ``dac_data[31:0]``, ``dac_valid``                          east, above the keep-out
+Observation            ``obs_data[31:0]``, ``obs_valid``                          south, west of the keep-out, between
+                                                                                  the two observation filters
+APB                    ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``,  north, over the east region
+                       ``prdata``, ``pready``, ``pslverr``, ``irq``
+Clocks and resets      ``clk``, ``rst_n``, ``pclk``, ``presetn``                  north, over the east region
+Test                   ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``      north, over the tap channel
+=====================  =========================================================  ======================================
+
+13.5 Power Grid and Routing Layers
+----------------------------------
+
+The power grid has M1 and M2 followpins, M5 and M6 straps with a macro grid
+on M5 over each SRAM to reach its M4 pins, sparse M7 straps for the via
+stacks, and a mesh on M8 and M9. The M9 straps are the block's power pins,
+and the block is fed over them where the chip's grid contacts them. The
+vias from M6 to M7 and from M8 to M9 are placed at the cut pitches that the
+kit's rules require, and M8 and M9 get their resistance by
+``set_layer_rc``, which the flow's drop analysis needs.
+
+Signals route on M2 to M7 only. M8 and M9 carry power.
+
+14 Timing and Power Budgets
+===========================
+
+14.1 Stage Budget
+-----------------
+
+The logic budget of a stage between two LVT scan flops at SS is derived
+below. The clock branch that launch and capture do not share is taken as
+150 ps until the clock tree is built. The measured insertion delay and skew
+are given in ``runs/``.
+
+==============================================================  ==========
+Item                                                            ps
+==============================================================  ==========
+Core period                                                     709
+Setup uncertainty                                               -21
+Clock derate, 5% late and 5% early on 150 ps of unshared tree   -15
+LVT scan flop, 60 ps clock to output and 30 ps setup, +5%       -95
+Path available with derate                                      578
+Logic at SS without derate (578 / 1.05)                         551
+==============================================================  ==========
+
+An RVT scan flop costs about 30 ps more, which leaves about 520 ps. Stages
+that are not multiplier or adder trees should leave about a quarter of the
+period free, so that leakage recovery can move their cells to RVT.
+
+14.2 SRAM Stages
+----------------
+
+The SRAMs have only a typical view, so their delays are derated by 10%. A
+read then takes 218 x 1.10 = 240 ps, and the input setup is
+50 x 1.10 = 55 ps. The SRAM clock pins are balanced with the register tree
+and may be moved about 50 ps early. The two stages on either side of the
+macro are derived below with the early clock.
+
+==========================================  ===============  ==================
+Item                                        S4 address (ps)  S5 read data (ps)
+==========================================  ===============  ==================
+Core period                                 709              709
+Setup uncertainty and clock derate          -36              -36
+SRAM clock 50 ps early                      -50              +50
+Launch (flop clock to output, or read)      -63              -240
+Capture setup (SRAM pin, or flop)           -55              -32
+Path available with derate                  505              451
+Logic at SS without derate                  481              430
+==========================================  ===============  ==================
+
+The early clock also covers the SRAM input hold of 50 ps (55 ps with the
+derate). Without it the hold margin at the SRAM inputs at FF is only 0 to
+14 ps, so both the early clock and hold repair are checked at FF.
+
+14.3 Port Budgets
+-----------------
+
+Port delays count from the mean clock arrival at the port registers, so the
+clock insertion delay drops out. Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Each port has a
+register next to its pins and no logic on the port side of it. The budgets
+are derived below.
+
+================  =============  ============  ===================================================
+Ports             External       Inside (ps)   Derivation
+================  =============  ============  ===================================================
+``band_*`` in     40%, 284 ps    354           (709 - 284 - 21 - 32 setup) / 1.05
+``obs_*`` in      50%, 355 ps    287           (709 - 355 - 21 - 32 setup) / 1.05
+``dac_*`` out     45%, 320 ps    290           (709 - 320 - 21 - 63 clock to output) / 1.05
+APB in            4 ns           5,664         (10,000 - 4,000 - 21 - 32 setup) / 1.05
+APB out           4 ns           5,634         (10,000 - 4,000 - 21 - 63 clock to output) / 1.05
+Test in shift     50%, 5 ns      4,711         (10,000 - 5,000 - 21 - 32 setup) / 1.05
+================  =============  ============  ===================================================
+
+In ``func`` the test ports are held to 50% of the core period. Minimum
+delays are 0 on every port.
+
+14.4 IR Drop
+------------
+
+The static drop limit is 2.5% of the supply on each rail at the workload's
+power. The sign-off command judges the drop at the typical corner unless its
+configuration names another. At 0.7 V the limit is 17.5 mV for VDD and
+17.5 mV for VSS. The SRAM views carry no power
+data, so a fixed figure is added for each macro, as listed below.
+
+========================  =====  ==============  ==========
+Macro                     Count  Power (mW)      Total (mW)
+========================  =====  ==============  ==========
+``fakeram7_64x256``       6      6.0             36.0
+``fakeram_256x64``        4      2.0             8.0
+Macros                    10                     44.0
+========================  =====  ==============  ==========
+
+The macros alone draw about 63 mA at 0.7 V. The standard-cell power comes
+from the workload run on the final netlist. The measured power and drop are
+given in ``runs/``. The 2.5% is the share of this level from its M9 pins to
+the cells. The chip's grid above the pins has a budget of its own, since the
+drops of the levels add.
+
+14.5 Vt Mix
+-----------
+
+Synthesis and timing closure may use SLVT, LVT and RVT cells. After routing
+and closure, a recovery stage moves each cell to the highest threshold that
+its slack at every corner allows, without moving it, and the GDS is then
+streamed again. After recovery at most 28% of the placed standard cells may
+be SLVT and at least 35% must be RVT, counted without fill, tap and decap
+cells, with timing met at every corner. LVT is not limited. The mix before
+and after recovery is given in ``runs/``.
+
+15 Verification
+===============
+
+15.1 Model and Case Files
+-------------------------
+
+The model ``model/dpd_model.py`` is a bit-exact Python model of the whole
+block in sample space, without cycles. Its inputs are the popped band sample
+sequences, the observation sample sequence, the table contents, the initial
+configuration and a list of applies, each with its named pair. It fixes every
+rounding point of section 3 and the pairing, apply, observation-offset and
+capture rules of sections 5 to 9. ``python3 model/gen_cases.py --out
+tests/cases`` regenerates every case, and ``--check`` regenerates them into
+a temporary folder and fails if anything differs from the committed files.
+``model/test_model.py`` checks the model itself.
+
+Each case in ``tests/cases/<case>/`` holds the files below, as
+``$readmemh`` text with one 8-digit hex word a line.
+
+===============  ========================================================================================
+File             Contents
+===============  ========================================================================================
+``params.hex``   32 words, laid out in the next table
+``tables.hex``   entries of 9 words, {bank[16], lag[9:8], addr[5:0]} then TABLE_DATA0 to TABLE_DATA7.
+                 The entries of bank b are what bank b holds before traffic, and every word that the
+                 model reads is listed.
+``band_a.hex``   N words, the popped sample of band A in each pair (N zero words for an absent band)
+``band_b.hex``   N words, the same for band B
+``obs.hex``      the observation samples
+``dac.hex``      C expected output streams back to back, stream c for the mid-run apply named at pair
+                 P_lo + c
+``dec_a.hex``    C streams of d_A(m), m = 0, 1, 2 and so on
+``dec_b.hex``    C streams of d_B(m)
+===============  ========================================================================================
+
+The words of ``params.hex`` are as follows.
+
+=========  =======================================================================================
+Word       Meaning
+=========  =======================================================================================
+0 to 7     initial staged configuration: BAND_CTRL, FREQ_A, FREQ_B, ENV_SHIFT, IM3_COEF1,
+           IM3_COEF2, OBS_DELAY, CAP_WORDS, applied once before traffic
+8 to 15    configuration of the mid-run apply in the same order (equal to the first when none)
+16         swap bit of the mid-run apply
+17         N, pairs in the stimulus
+18         number of observation samples
+19         samples in each expected DAC stream (4 x pairs that the model ran)
+20         P_lo, the named pair of the first candidate stream
+21         C, the number of candidate streams (1 without a mid-run apply)
+22         number of entries in ``tables.hex``
+23         decimated samples in each dec stream
+24         K that the case was made for
+25 to 31   0
+=========  =======================================================================================
+
+The cases are ``basic``, ``fullscale`` (the workload, about 2,000 pairs of
+full-scale data), ``saturate``, ``lost_b`` (band B misses one sample in
+mid-stream and band A is one longer), ``disabled_b`` (BAND_CTRL = 1),
+``apply`` (the second configuration changes offsets, shift and coefficients
+and swaps the bank), ``capture`` (observation traffic with a small W),
+``tables`` (random full words for write and read-back) and ``reset_start``
+(traffic straight after reset with the reset configuration). Each is made
+for the default ``NUM_TAPS`` of ``rtl/dpd.sv``.
+
+15.2 Testbench
+--------------
+
+The self-checking testbench ``tb/dpd_tb.sv`` is written from this
+specification and the Emory-DPD Interface by an engineer other than the
+authors of the RTL. It drives APB as a master, loads the tables, applies the
+configuration, replays the band and observation streams of a case with the
+pacing of the run, checks every ``dac_valid`` word against the model, and
+adds its own checks of the interface rules. Its runs, each selected by
+``+test``, are listed below.
+
+===============  ===============================================================================================
+Run              What it covers
+===============  ===============================================================================================
+``workload``     both bands at one sample every 4.5 cycles on average with full-scale data (``fullscale``),
+                 printing ``FIGURE composite_msps``, which must be at least 1,228.8
+``fullrate``     each band at one sample every 4 cycles, so a composite sample in every cycle
+``skew``         band B skewed 0 to 8 cycles against band A, 4- and 5-cycle spacing, a 3-cycle gap, ``lost_b``
+``disabled``     band B disabled (``disabled_b``) and output saturation (``saturate``)
+``overrun``      band B stopped, overrun and underrun flags, ``irq``, STATUS_CLEAR
+``apply``        mid-traffic apply with a bank swap at each cycle offset of a band period, checked on both
+                 sides of the named sample, and an apply in a pause followed by a table write, then traffic
+``tables``       table write and read-back, unmapped addresses, writes to read-only and reads of write-only
+                 registers
+``capture``      triggers in each cycle of a band period giving the same pairing, band B disabled, read-out
+                 during a capture
+``resets``       each reset alone and both together at the minimum length, in mid-traffic, across every cycle
+                 of a handshake, traffic and an access in the first cycle after each reset ends
+``reset_start``  traffic straight after reset from a random start state (``reset_start``)
+===============  ===============================================================================================
+
+The workload at 4.5 cycles a band sample gives 4 / (4.5 x 0.709 ns) =
+1,253.7 MS/s at the DAC port, 2% above the radio's rate. The measured
+figure is given in ``runs/``. The testbench runs in Verilator under the
+sign-off command and in the four-state simulator.
+
+15.3 Checks
+-----------
+
+The sign-off command judges the block in both modes at SS, TT and FF. It
+runs the testbench on the RTL and on the netlists, and judges coverage and
+mutants. The project's own scripts measure what it does not: utilization,
+the placed cell count, the Vt mix before and after recovery, scan shift
+through every chain, a four-state simulation in which no control output is
+unknown after reset, clock skew and latency, and the floorplan rules of
+section 13 (``scripts/check_floorplan.tcl``). Each of these checks must
+fail when it cannot run, and each is shown to fail once on a bad input. The
+runs and their results are recorded in ``runs/``.
