@@ -1,0 +1,74 @@
+# ============================================================================
+# settings.tcl : layout settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+set platform_dir $::env(PLATFORM_DIR)
+set tech_lef     $::env(TECH_LEF)
+set cell_lefs    $::env(CELL_LEFS)
+set macro_lefs   $::env(MACRO_LEFS)
+set slow_libs    $::env(SLOW_LIBS)
+set macro_libs   $::env(MACRO_LIBS)
+set site         asap7sc7p5t
+set tap_cell     TAPCELL_ASAP7_75t_R
+set threads      $::env(LAYOUT_THREADS)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set target_utilization 0.63
+set die_ratio          1.2
+set core_margin        2.16
+set row_height         0.27
+set site_width         0.054
+set keepout_size       30.0
+set macro_halo         2.0
+set tap_distance       25.0
+
+# The plan's regions are drawn on a 214 x 178 um core and scaled to the real one.
+set plan_width         214.0
+set plan_height        178.0
+set plan_west_width    50.0
+set plan_channel_width 65.5
+set plan_south_height  37.0
+set plan_capture_height 84.0
+set capture_channel    6.5
+
+set gain_master        fakeram7_64x256
+set capture_master     fakeram_256x64
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+set pin_edge_clearance   5.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width         0.018
+set m5_width           0.12
+set m5_pitch           5.4
+set m6_width           0.288
+set m6_pitch           5.4
+set m7_width           0.544
+set m7_pitch           21.6
+set m8_width           1.6
+set m8_pitch           21.6
+set m9_width           1.6
+set m9_pitch           21.6
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+set routing_adjustment 0.25
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density      0.66

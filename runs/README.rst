@@ -1,0 +1,107 @@
+====
+Runs
+====
+
+1. Synthesis by unit
+====================
+
+The block is synthesized at SS with LVT, RVT and SLVT cells, every register
+kept under its RTL name, and the units of the top level kept as modules. The
+table below gives the cells of each unit in a synthesis of the full RTL at
+K = 6, with the plan's estimate beside it. Flops are counted before the scan
+swap, and the 10 SRAMs apart from the cells. Taps, buffers, the clock tree and
+repair come later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um2)
+     - Planned cells
+   * - ``u_combiner_a``
+     - 7,001
+     - 1,049
+     - 977.8
+     - 7,000
+   * - ``u_combiner_b``
+     - 6,949
+     - 1,049
+     - 975.9
+     - 7,000
+   * - ``u_issue``
+     - 832
+     - 247
+     - 116.8
+     - 
+   * - ``u_composite``
+     - 686
+     - 178
+     - 101.0
+     - 
+   * - ``u_envelope``
+     - 2,054
+     - 173
+     - 260.7
+     - 1,500
+   * - ``u_gain_tables``
+     - 3,134
+     - 842
+     - 465.8
+     - 2,500
+   * - ``u_taps``
+     - 22,502
+     - 2,445
+     - 3,180.5
+     - 20,000
+   * - ``u_im3``
+     - 18,743
+     - 1,875
+     - 2,498.8
+     - 16,000
+   * - ``u_output``
+     - 706
+     - 147
+     - 102.1
+     - 2,000
+   * - ``u_obs_filter_a``
+     - 5,707
+     - 1,048
+     - 809.9
+     - 4,500
+   * - ``u_obs_filter_b``
+     - 5,688
+     - 1,048
+     - 811.4
+     - 4,500
+   * - ``u_capture``
+     - 1,511
+     - 450
+     - 227.5
+     - 1,500
+   * - ``u_regs``, ``u_core_ctrl``, reset synchronizers
+     - 3,218
+     - 989
+     - 467.6
+     - 3,500
+   * - Top-level glue
+     - 60
+     - 0
+     - 4.0
+     - 
+   * - Total
+     - 78,791
+     - 11,540
+     - 10,999.8
+     - 71,000
+
+After placement and repair the layout holds 87,921 standard cells beside
+5,355 taps and end caps, against the plan's 84,000. ``make synth`` writes the
+current table to ``build/dpd/reports/1_synth_units.txt``.
+
+On an earlier version of the same RTL, barring the full adder cell FAx1 gave
+97,412 cells (13,045 um2) against 78,803 with it, and a placed setup WNS of
+-54 ps against -72 ps, but a TNS of -27.7 ns against -6.9 ns. The cell is
+kept, since its weak drive costs only on the worst paths of the reduction
+stages, which the RTL can split.
