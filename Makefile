@@ -17,6 +17,7 @@ RTL        = $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FUNC   = constraints/dpd_func.sdc
 SIGNOFF    = signoff run signoff/$(DESIGN).toml
 LAYOUT_TCL = flow/settings.tcl flow/regions.tcl
+TIMING_TCL = flow/rc.tcl flow/corners.tcl flow/report_timing.tcl
 
 # ----------------------------------------------------------------------------
 # Stage hashes
@@ -34,6 +35,11 @@ $(eval $(call stage_hash,synth,$(RTL) design.json $(SDC_FUNC) $(SYNTH_SCRIPT) to
 $(eval $(call stage_hash,floorplan,$(BUILD)/1_synth.v $(LAYOUT_TCL) flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl))
 $(eval $(call stage_hash,pdn,$(BUILD)/2_floorplan.odb $(LAYOUT_TCL) flow/pdn.tcl))
 $(eval $(call stage_hash,place,$(BUILD)/3_pdn.odb $(SDC_FUNC) $(LAYOUT_TCL) flow/rc.tcl flow/place.tcl flow/report_regions.tcl))
+$(eval $(call stage_hash,scan,$(BUILD)/4_place.odb $(SDC_FUNC) $(LAYOUT_TCL) flow/rc.tcl flow/scan_stitch.tcl))
+$(eval $(call stage_hash,cts,$(BUILD)/5_1_scan.odb $(SDC_FUNC) $(LAYOUT_TCL) $(TIMING_TCL) flow/cts.tcl))
+$(eval $(call stage_hash,grt,$(BUILD)/5_2_cts.odb $(SDC_FUNC) $(LAYOUT_TCL) $(TIMING_TCL) flow/report_congestion.tcl flow/grt.tcl))
+$(eval $(call stage_hash,route,$(BUILD)/5_3_grt.odb $(SDC_FUNC) $(LAYOUT_TCL) $(TIMING_TCL) flow/drt.tcl))
+$(eval $(call stage_hash,gds,$(BUILD)/6_final.def flow/merge_gds.py flow/config.mk))
 
 layout_env = NETLIST=$(BUILD)/1_synth.v SDC_FUNC=$(SDC_FUNC) OUT_DIR=$(BUILD) REPORTS=$(REPORTS)
 
@@ -63,6 +69,40 @@ $(BUILD)/4_place.odb: $(BUILD)/.place.hash
 	@mkdir -p $(LOGS) $(REPORTS)
 	@time $(layout_env) $(call run_layout,flow/place.tcl) 2>&1 | tee $(LOGS)/4_place.log
 
+scan: $(BUILD)/5_1_scan.odb
+$(BUILD)/5_1_scan.odb: $(BUILD)/.scan.hash
+	@mkdir -p $(LOGS) $(REPORTS)
+	@time $(layout_env) $(call run_layout,flow/scan_stitch.tcl) 2>&1 | tee $(LOGS)/5_1_scan.log
+
+cts: $(BUILD)/5_2_cts.odb
+$(BUILD)/5_2_cts.odb: $(BUILD)/.cts.hash
+	@mkdir -p $(LOGS) $(REPORTS)
+	@time $(layout_env) $(call run_layout,flow/cts.tcl) 2>&1 | tee $(LOGS)/5_2_cts.log
+
+grt: $(BUILD)/5_3_grt.odb
+$(BUILD)/5_3_grt.odb: $(BUILD)/.grt.hash
+	@mkdir -p $(LOGS) $(REPORTS)
+	@time $(layout_env) $(call run_layout,flow/grt.tcl) 2>&1 | tee $(LOGS)/5_3_grt.log
+
+route: $(BUILD)/6_final.def
+$(BUILD)/6_final.def: $(BUILD)/.route.hash
+	@mkdir -p $(LOGS) $(REPORTS)
+	@time $(layout_env) $(call run_layout,flow/drt.tcl) 2>&1 | tee $(LOGS)/5_4_route.log
+
+gds: $(BUILD)/6_final.gds
+$(BUILD)/6_final.gds: $(BUILD)/.gds.hash
+	@mkdir -p $(LOGS)
+	@time $(gds_env) klayout -zz -r flow/merge_gds.py 2>&1 | tee $(LOGS)/6_gds.log
+
+# The picture is drawn by OpenROAD from the final DEF, off screen.
+picture: $(BUILD)/6_final.def
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen $(picture_env) openroad -exit -no_init scripts/layout_image.tcl 2>&1 | tee $(LOGS)/picture.log
+
+gds_env     = FINAL_DEF=$(BUILD)/6_final.def FINAL_GDS=$(BUILD)/6_final.gds \
+              CELL_GDS="$(CELL_GDS)" LAYER_TECH=$(LAYER_TECH)
+picture_env = CHECK_DEF=$(BUILD)/6_final.def IMAGE=doc/images/dpd_layout.png IMAGE_WIDTH=800
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -84,12 +124,35 @@ check-floorplan: $(BUILD)/4_place.odb
 	@echo "floorplan check of $(CHECK_DEF)"
 	@$(call unless_pending,check_floorplan,$(check_env) openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log)
 
+# The whole sign-off run on the GDS, then the project's own scripts on the
+# final DEF. Every part runs, and any failure fails the target.
+FINAL_DEF    = $(BUILD)/6_final.def
+SIGNOFF_JOBS ?= 6
+final_env   = CHECK_DEF=$(FINAL_DEF) SDC_FUNC=$(SDC_FUNC)
+
+signoff: $(BUILD)/6_final.gds
+	@echo "sign-off of $(DESIGN) on $(BUILD)/6_final.gds"
+	@status=0; \
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory vt-mix || status=1; \
+	exit $$status
+
+clock-report: $(FINAL_DEF)
+	@echo "clock latency and skew of $(FINAL_DEF)"
+	@$(final_env) openroad -exit -no_init scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log | \
+	    grep -v '^\[' | tee $(REPORTS)/6_final_clocks.txt
+
+vt-mix: $(FINAL_DEF)
+	@python3 scripts/vt_mix.py $(FINAL_DEF) | tee $(REPORTS)/6_final_vt_mix.txt
+
 equivalence: $(BUILD)/4_place.odb
 	@echo "equivalence of $(BUILD)/4_place.v with the RTL"
 	@$(call unless_pending,equivalence,$(call run_equivalence,$(BUILD)/4_place.v,$(BUILD)/equivalence) 2>&1 | tee $(LOGS)/equivalence.log)
 
 ci:
-	$(SIGNOFF) --only lock,design,bench
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) place-slack
@@ -100,4 +163,4 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
-.PHONY: synth floorplan pdn place early place-slack check-floorplan equivalence ci clean FORCE
+.PHONY: synth floorplan pdn place scan cts grt route gds picture signoff clock-report vt-mix early place-slack check-floorplan equivalence ci clean FORCE

@@ -28,6 +28,10 @@ FAST_LIBS     = $(foreach vt,$(THRESHOLDS),$(call corner_libs,FF,$(vt)))
 MACRO_LIBS    = $(LIB_DIR)/fakeram7_64x256.lib \
                 $(LIB_DIR)/fakeram_256x64.lib
 
+# Cell layouts and the layer map for the stream-out; the SRAMs have none.
+CELL_GDS      = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYER_TECH    = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -42,5 +46,5 @@ KEEP_UNITS    = dpd_combiner dpd_issue dpd_composite dpd_envelope dpd_gain_table
 # ----------------------------------------------------------------------------
 THREADS       = 8
 
-export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS DONT_USE
+export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS DONT_USE
 export LAYOUT_THREADS = $(THREADS)

@@ -10,6 +10,7 @@ set tech_lef     $::env(TECH_LEF)
 set cell_lefs    $::env(CELL_LEFS)
 set macro_lefs   $::env(MACRO_LEFS)
 set slow_libs    $::env(SLOW_LIBS)
+set fast_libs    $::env(FAST_LIBS)
 set macro_libs   $::env(MACRO_LIBS)
 set site         asap7sc7p5t
 set tap_cell     TAPCELL_ASAP7_75t_R
@@ -72,3 +73,25 @@ set routing_adjustment 0.25
 # Placement
 # ----------------------------------------------------------------------------
 set place_density      0.66
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Clock wires are estimated on M5, where the tree is routed, and the SRAM
+# clock pins are moved up the register tree to arrive about 50 ps early.
+set clock_wire_layer   M5
+set clock_buffers      {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_max_skew     25
+set sram_clock_early   50
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set setup_margin       5
+set hold_margin        15
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -105,3 +105,53 @@ On an earlier version of the same RTL, barring the full adder cell FAx1 gave
 -54 ps against -72 ps, but a TNS of -27.7 ns against -6.9 ns. The cell is
 kept, since its weak drive costs only on the worst paths of the reduction
 stages, which the RTL can split.
+
+2. Layout runs
+==============
+
+Each layout run that decided something is listed below, with the stage it
+reached and its figures at the slow corner for setup and the fast corner for
+hold. Setup is given without the test ports, whose budgets section 3 of the
+first-route record explains. Overflow counts the tracks over the adjusted
+capacity of global routing, and area is the standard-cell and macro area
+from the router. The last row gives the sign-off command's own timing of the
+extracted layout, where the others give the router's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - Router DRC
+     - Area (um2)
+   * - ``layout_first_cts``
+     - Clock tree
+     - -212.3
+     - 
+     - 1.0
+     - 
+     - 
+     - 24,830
+   * - ``layout_first_route``
+     - Routed, extracted
+     - 40.6
+     - 0.0
+     - -29.9
+     - 121
+     - 6
+     - 25,148
+   * - ``signoff_first``
+     - Whole sign-off run
+     - 27.4
+     - 0.0
+     - 12.1
+     - 168
+     - 6
+     - 25,301
+
+The records are ``runs/layout_first_route.rst`` for the first two rows and
+``runs/signoff_first.rst`` for the third.

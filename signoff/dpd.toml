@@ -41,7 +41,7 @@ sdc  = ["constraints/dpd_shift.sdc"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after placement"
+reason = "scan flops replace the plain ones after the floorplan, and 32 chains are stitched by location after placement, each from scan_in[i] to scan_out[i]"
 
 # ----------------------------------------------------------------------------
 # Faults

@@ -1,0 +1,63 @@
+# ============================================================================
+# grt.tcl : global route, repair on routed estimates, congestion
+# ============================================================================
+source flow/settings.tcl
+source flow/regions.tcl
+source flow/corners.tcl
+source flow/report_timing.tcl
+source flow/report_congestion.tcl
+
+read_db $::env(OUT_DIR)/5_2_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+source flow/rc.tcl
+set_thread_count $threads
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $::env(DONT_USE)
+
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set reports $::env(REPORTS)
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -congestion_report_file $reports/5_3_grt_congestion.rpt -allow_congestion -verbose
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_stage_timing 5_3_grt_before
+
+set test_inputs  [get_ports {scan_in* scan_en test_mode}]
+set test_outputs [get_ports scan_out*]
+set_false_path -setup -from $test_inputs
+set_false_path -setup -to   $test_outputs
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_3_grt_congestion.rpt
+unset_path_exceptions -setup -from $test_inputs
+unset_path_exceptions -setup -to   $test_outputs
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_stage_timing 5_3_grt
+report_cell_counts 5_3_grt
+report_design_area
+
+write_db     $::env(OUT_DIR)/5_3_grt.odb
+write_def    $::env(OUT_DIR)/5_3_grt.def
+write_guides $::env(OUT_DIR)/5_3_grt.guide
+
+set core [$block getCoreArea]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {double($value) / $dbu} }]
+report_region_congestion $::env(OUT_DIR)/5_3_grt.guide $reports/5_3_grt_congestion.rpt \
+    [plan_regions $core_box] $reports/5_3_grt_regions.txt
