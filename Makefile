@@ -12,6 +12,7 @@ REPORTS = $(BUILD)/reports
 
 include flow/config.mk
 include tools/tools.mk
+include tools/bench.mk
 
 RTL        = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC   = constraints/dpd_func.sdc
@@ -151,6 +152,14 @@ equivalence: $(BUILD)/4_place.odb
 	@echo "equivalence of $(BUILD)/4_place.v with the RTL"
 	@$(call unless_pending,equivalence,$(call run_equivalence,$(BUILD)/4_place.v,$(BUILD)/equivalence) 2>&1 | tee $(LOGS)/equivalence.log)
 
+# Four-state check: no control output is unknown after reset.
+XCHECK_DIR = $(BUILD)/xcheck
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@ls $(CURDIR)/rtl/*.sv $(CURDIR)/rtl/models/*.sv $(CURDIR)/tb/models/*.sv $(CURDIR)/scripts/xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	@$(call fourstate_run,$(XCHECK_DIR)/files.f,xcheck_tb,$(XCHECK_DIR)/xcheck.log) || true
+	@grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log && echo "four-state check: pass" || { tail -5 $(XCHECK_DIR)/xcheck.log; exit 1; }
+
 ci:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage
 	$(MAKE) place
@@ -158,9 +167,10 @@ ci:
 	$(MAKE) place-slack
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence
+	$(MAKE) xcheck
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
-.PHONY: synth floorplan pdn place scan cts grt route gds picture signoff clock-report vt-mix early place-slack check-floorplan equivalence ci clean FORCE
+.PHONY: xcheck synth floorplan pdn place scan cts grt route gds picture signoff clock-report vt-mix early place-slack check-floorplan equivalence ci clean FORCE
