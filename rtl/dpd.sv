@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dpd #(
-  parameter int NUM_TAPS = 6
+  parameter int NUM_TAPS = 3
 ) (
   // clocks and resets
   input  logic        clk,
