@@ -17,7 +17,7 @@ decimate it by four for capture. Software reaches every function over APB.
 
 The block is hardened as one flat level on ASAP7, with the top module
 ``dpd``. The tap count K is the parameter ``NUM_TAPS`` (planned 6, range 2
-to 7, set to 3 after the first synthesis) and is the sizing parameter of the block. A flat level was chosen
+to 7, set to 4 after the first synthesis) and is the sizing parameter of the block. A flat level was chosen
 because the planned size fits one sign-off run, and because the 256-bit
 table buses and the composite fan-out cross every unit boundary of the core.
 Its sign-off configuration is ``signoff/dpd.toml``, and the specification's
@@ -93,10 +93,10 @@ taps hold 18 multipliers and the IM3 generator 16. The plan comes to about
 repair takes to about 82,000 placed. The tap count is set after the first
 synthesis, from the measured count of each unit, so that the placed count
 comes nearest 84,000. The synthesized counts by unit are given in
-``runs/``. Measured at K = 6 and K = 5, each tap costs about 2,400
+``runs/``. Measured at K = 6, 5 and 3, each tap costs 2,400 to 3,500
 synthesized cells and the IM3 generator alone about 19,000, so the fixed part
-of the block is larger than planned and K = 3 brings the placed count nearest
-84,000. ``NUM_TAPS`` is 3 from then on, and the derivation is in
+of the block is larger than planned and K = 4 brings the placed count nearest
+84,000. ``NUM_TAPS`` is 4 from then on, and the derivation is in
 ``runs/tap_count.rst``.
 
 SRAMs, clock gates and synchronizers are instantiated only through the

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dpd #(
-  parameter int NUM_TAPS = 3
+  parameter int NUM_TAPS = 4
 ) (
   // clocks and resets
   input  logic        clk,

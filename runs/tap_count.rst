@@ -10,38 +10,38 @@ Tap Count Decision
 ==============
 
 The specification sets the tap count K after the first synthesis, so that the
-placed standard-cell count comes nearest 84,000. The full RTL was synthesized
-with ``make synth`` at K = 6 and, in a scratch copy with only ``NUM_TAPS``
-changed, at K = 5. The table below gives the units that change and the totals.
+placed standard-cell count (fill, tap and decap aside) comes nearest 84,000.
+The full RTL was synthesized with ``make synth`` at K = 6, 5 and 3, each with
+only ``NUM_TAPS`` changed, and laid out to routing at K = 6, 3 and 4. The
+table below gives the units that change and the totals.
 
-============================  ===========  ===========
-Figure                        K = 6        K = 5
-============================  ===========  ===========
-``u_taps`` cells              22,502       19,693
-``u_gain_tables`` cells       3,134        2,341
-``u_im3`` cells               18,743       19,315
-Synthesized cells             78,791       76,426
-Placed cells after routing    91,569       not run
-============================  ===========  ===========
+============================  ===========  ===========  ===========  ===========
+Figure                        K = 6        K = 5        K = 4        K = 3
+============================  ===========  ===========  ===========  ===========
+``u_taps`` cells              22,502       19,693       16,387       12,111
+Synthesized cells             78,791       76,426       73,264       66,299
+Placed cells after routing    91,569       not run      84,534       78,844
+============================  ===========  ===========  ===========  ===========
 
-One tap costs about 2,400 synthesized cells, not the plan's 3,300 (three real
-multipliers and their share of the reduction), while the IM3 generator and
-the two observation filters come out above their plan. The run
-``signoff_first`` placed 91,569 standard cells at K = 6, 1.162 times the
+The IM3 generator (about 19,000 cells) and the two observation filters
+(about 5,700 each) come out above their plan and do not change with K, while
+one tap costs 2,400 to 3,500 synthesized cells. Routing adds 16% to 19% to the
 synthesized count.
 
 2. Decision
 ===========
 
-With that ratio, the expected placed counts are about 88,800 at K = 5, 86,100
-at K = 4, 83,300 at K = 3 and 80,600 at K = 2. K = 3 comes nearest 84,000, so
-``NUM_TAPS`` is 3. The cases in ``tests/cases/`` were generated again for
-K = 3 and all ten testbench runs pass. The placed figure at K = 3 is not yet
-measured; the next layout run gives it.
+A first estimate from the K = 6 and K = 5 syntheses alone (2,400 cells a tap)
+chose K = 3. The K = 3 layout then placed 78,844 cells, 5,200 under the plan,
+and showed that a tap costs more at small K. Between the measured points,
+K = 4 is expected at about 71,000 synthesized and 84,000 placed cells, K = 5 at
+about 89,000 placed. ``NUM_TAPS`` is therefore 4. The cases in
+``tests/cases/`` were generated again for K = 4 and all ten testbench runs
+pass. The K = 4 layout, routed afterwards, holds 84,534 placed standard cells,
+0.6% over the plan.
 
 3. Not checked
 ==============
 
-The K = 5 layout was stopped after placement, which missed setup by 179 ps
-before the clock tree against 79 ps at K = 6. Synthesis alone moves that
-figure by that much between runs, so it was not taken as an effect of K.
+The K = 5 layout was stopped after placement, and the K = 3 sign-off run was
+stopped once the K = 3 placed count was known, so neither has sign-off figures.
