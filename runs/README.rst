@@ -153,5 +153,17 @@ extracted layout, where the others give the router's.
      - 6
      - 25,301
 
+   * - ``layout_k4_route``
+     - Routed, extracted
+     - 47.5
+     - 0.0
+     - -18.4
+     - 153
+     - 6
+     - 24,283
+
 The records are ``runs/layout_first_route.rst`` for the first two rows and
-``runs/signoff_first.rst`` for the third.
+``runs/signoff_first.rst`` for the third, all at K = 6. The last row is the
+K = 4 layout of ``runs/tap_count.rst``, with the router's own extraction;
+its worst hold misses start at ``scan_in`` ports, and a few register paths
+from ``u_core_ctrl`` miss by up to 9 ps by that extraction.
