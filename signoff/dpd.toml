@@ -53,3 +53,34 @@ command = "make check-floorplan"
 says    = "FAIL  pin_sides"
 needs   = ["build/dpd/1_synth.v", "build/dpd/2_floorplan.odb", "build/dpd/3_pdn.odb",
            "build/dpd/4_place.odb", "build/dpd/4_place.def"]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "registers are word aligned, so the byte address bits are ignored"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+reason = "each asynchronous reset enters a two-flop synchronizer in both clock domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_request.req*", "u_core_ctrl.u_handshake.ack*", "u_core_ctrl.event_level*"]
+reason = "four-phase request and acknowledge, and the core's event levels for the interrupt"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.req_cmd*", "u_regs.req_addr*", "u_regs.req_wdata*", "u_regs.cfg_*", "u_regs.g_table_word*"]
+reason = "command, configuration and table word are held while the request is high and loaded in the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_ctrl.rsp_data*", "u_core_ctrl.rsp_error*", "u_core_ctrl.table_wdata*"]
+reason = "response data are held while the acknowledge is high and loaded in the APB domain on the synchronized acknowledge"
