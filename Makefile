@@ -16,6 +16,8 @@ include tools/bench.mk
 
 RTL        = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC   = constraints/dpd_func.sdc
+SDC_SHIFT  = constraints/dpd_shift.sdc
+SDC_FLOW   = constraints/dpd_flow.sdc
 SIGNOFF    = signoff run signoff/$(DESIGN).toml
 LAYOUT_TCL = flow/settings.tcl flow/regions.tcl
 TIMING_TCL = flow/rc.tcl flow/corners.tcl flow/report_timing.tcl
@@ -32,17 +34,18 @@ $(BUILD)/.$(1).hash: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-$(eval $(call stage_hash,synth,$(RTL) design.json $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk flow/config.mk))
+$(eval $(call stage_hash,synth,$(RTL) design.json $(SDC_FLOW) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk flow/config.mk))
 $(eval $(call stage_hash,floorplan,$(BUILD)/1_synth.v $(LAYOUT_TCL) flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl))
 $(eval $(call stage_hash,pdn,$(BUILD)/2_floorplan.odb $(LAYOUT_TCL) flow/pdn.tcl))
-$(eval $(call stage_hash,place,$(BUILD)/3_pdn.odb $(SDC_FUNC) $(LAYOUT_TCL) flow/rc.tcl flow/place.tcl flow/report_regions.tcl))
-$(eval $(call stage_hash,scan,$(BUILD)/4_place.odb $(SDC_FUNC) $(LAYOUT_TCL) flow/rc.tcl flow/scan_stitch.tcl))
-$(eval $(call stage_hash,cts,$(BUILD)/5_1_scan.odb $(SDC_FUNC) $(LAYOUT_TCL) $(TIMING_TCL) flow/cts.tcl))
-$(eval $(call stage_hash,grt,$(BUILD)/5_2_cts.odb $(SDC_FUNC) $(LAYOUT_TCL) $(TIMING_TCL) flow/report_congestion.tcl flow/grt.tcl))
-$(eval $(call stage_hash,route,$(BUILD)/5_3_grt.odb $(SDC_FUNC) $(LAYOUT_TCL) $(TIMING_TCL) flow/drt.tcl))
+$(eval $(call stage_hash,place,$(BUILD)/3_pdn.odb $(SDC_FLOW) $(SDC_FUNC) $(LAYOUT_TCL) flow/rc.tcl flow/place.tcl flow/report_regions.tcl))
+$(eval $(call stage_hash,scan,$(BUILD)/4_place.odb $(SDC_FLOW) $(SDC_FUNC) $(LAYOUT_TCL) flow/rc.tcl flow/scan_stitch.tcl))
+$(eval $(call stage_hash,cts,$(BUILD)/5_1_scan.odb $(SDC_FLOW) $(SDC_FUNC) $(LAYOUT_TCL) $(TIMING_TCL) flow/cts.tcl))
+$(eval $(call stage_hash,grt,$(BUILD)/5_2_cts.odb $(SDC_FLOW) $(SDC_FUNC) $(LAYOUT_TCL) $(TIMING_TCL) flow/report_congestion.tcl flow/grt.tcl))
+$(eval $(call stage_hash,route,$(BUILD)/5_3_grt.odb $(SDC_FLOW) $(SDC_FUNC) $(LAYOUT_TCL) $(TIMING_TCL) flow/drt.tcl))
+$(eval $(call stage_hash,recover,$(BUILD)/5_4_route.odb $(SDC_FLOW) $(SDC_FUNC) $(LAYOUT_TCL) $(TIMING_TCL) flow/recover.tcl))
 $(eval $(call stage_hash,gds,$(BUILD)/6_final.def flow/merge_gds.py flow/config.mk))
 
-layout_env = NETLIST=$(BUILD)/1_synth.v SDC_FUNC=$(SDC_FUNC) OUT_DIR=$(BUILD) REPORTS=$(REPORTS)
+layout_env = NETLIST=$(BUILD)/1_synth.v SDC_FLOW=$(SDC_FLOW) OUT_DIR=$(BUILD) REPORTS=$(REPORTS)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -51,7 +54,7 @@ synth: $(BUILD)/1_synth.v
 $(BUILD)/1_synth.v: $(BUILD)/.synth.hash
 	@mkdir -p $(LOGS) $(REPORTS)
 	@echo "synthesis of $(DESIGN)"
-	@time $(call run_synthesis,$(BUILD)/synth,$(SDC_FUNC),$(RTL)) 2>&1 | tee $(LOGS)/1_synth.log
+	@time $(call run_synthesis,$(BUILD)/synth,$(SDC_FLOW),$(RTL)) 2>&1 | tee $(LOGS)/1_synth.log
 	@cp $(BUILD)/synth/$(DESIGN).v $@
 	@python3 scripts/unit_counts.py $@ | tee $(REPORTS)/1_synth_units.txt
 
@@ -85,10 +88,15 @@ $(BUILD)/5_3_grt.odb: $(BUILD)/.grt.hash
 	@mkdir -p $(LOGS) $(REPORTS)
 	@time $(layout_env) $(call run_layout,flow/grt.tcl) 2>&1 | tee $(LOGS)/5_3_grt.log
 
-route: $(BUILD)/6_final.def
-$(BUILD)/6_final.def: $(BUILD)/.route.hash
+route: $(BUILD)/5_4_route.odb
+$(BUILD)/5_4_route.odb: $(BUILD)/.route.hash
 	@mkdir -p $(LOGS) $(REPORTS)
 	@time $(layout_env) $(call run_layout,flow/drt.tcl) 2>&1 | tee $(LOGS)/5_4_route.log
+
+recover: $(BUILD)/6_final.def
+$(BUILD)/6_final.def: $(BUILD)/.recover.hash
+	@mkdir -p $(LOGS) $(REPORTS)
+	@time $(layout_env) $(call run_layout,flow/recover.tcl) 2>&1 | tee $(LOGS)/6_recover.log
 
 gds: $(BUILD)/6_final.gds
 $(BUILD)/6_final.gds: $(BUILD)/.gds.hash
@@ -140,6 +148,28 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) --no-print-directory vt-mix || status=1; \
 	exit $$status
 
+# The routed database in each sign-off mode: constraints, slack, supply pins,
+# unrouted nets and router violations. A failure passes only under its own
+# key in signoff/pending.
+route_check_env = CHECK_DB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/6_final.spef CHECK_DRC=$(REPORTS)/5_4_route_drc.rpt
+
+route-check: $(FINAL_DEF)
+	@for mode in func shift; do \
+	    report=$(REPORTS)/6_final_checks_$$mode.txt; rm -f $$report; \
+	    CHECK_MODE=$$mode CHECK_SDC=constraints/dpd_$$mode.sdc CHECK_REPORT=$$report $(route_check_env) $(layout_env) \
+	        $(call run_layout,scripts/check_route.tcl) > $(LOGS)/route_check_$$mode.log 2>&1 \
+	        || echo "FAIL check_run_$$mode     the check stopped, see $(LOGS)/route_check_$$mode.log" >> $$report; \
+	    unmatched=$$(grep -cE 'not found\.|does nothing' $(LOGS)/route_check_$$mode.log || true); \
+	    if [ "$$unmatched" -gt 0 ]; then echo "FAIL sdc_names_$$mode        $$unmatched names match nothing" >> $$report; \
+	    else echo "PASS sdc_names_$$mode        every name matches" >> $$report; fi; \
+	done
+	@cat $(REPORTS)/6_final_checks_func.txt $(REPORTS)/6_final_checks_shift.txt
+	@status=0; \
+	for key in $$(grep -h '^FAIL' $(REPORTS)/6_final_checks_*.txt | awk '{print $$2}' | sort -u); do \
+	    if grep -Eq "^$$key[[:space:]]" signoff/pending; then echo "open item $$key: listed in signoff/pending"; \
+	    else echo "route check: $$key fails and is not listed"; status=1; fi; \
+	done; exit $$status
+
 clock-report: $(FINAL_DEF)
 	@echo "clock latency and skew of $(FINAL_DEF)"
 	@$(final_env) openroad -exit -no_init scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log | \
@@ -148,9 +178,9 @@ clock-report: $(FINAL_DEF)
 vt-mix: $(FINAL_DEF)
 	@python3 scripts/vt_mix.py $(FINAL_DEF) | tee $(REPORTS)/6_final_vt_mix.txt
 
-equivalence: $(BUILD)/4_place.odb
-	@echo "equivalence of $(BUILD)/4_place.v with the RTL"
-	@$(call unless_pending,equivalence,$(call run_equivalence,$(BUILD)/4_place.v,$(BUILD)/equivalence) 2>&1 | tee $(LOGS)/equivalence.log)
+equivalence: $(FINAL_DEF)
+	@echo "equivalence of $(BUILD)/6_final.v with the RTL"
+	@$(call unless_pending,equivalence,$(call run_equivalence,$(BUILD)/6_final.v,$(BUILD)/equivalence) 2>&1 | tee $(LOGS)/equivalence.log)
 
 # Four-state check: no control output is unknown after reset.
 XCHECK_DIR = $(BUILD)/xcheck
@@ -166,6 +196,9 @@ ci:
 	$(MAKE) early
 	$(MAKE) place-slack
 	$(MAKE) check-floorplan
+	$(MAKE) recover
+	$(MAKE) route-check
+	$(MAKE) check-floorplan CHECK_DEF=$(FINAL_DEF)
 	$(MAKE) equivalence
 	$(MAKE) xcheck
 
@@ -173,4 +206,4 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
-.PHONY: xcheck synth floorplan pdn place scan cts grt route gds picture signoff clock-report vt-mix early place-slack check-floorplan equivalence ci clean FORCE
+.PHONY: xcheck synth floorplan pdn place scan cts grt route recover route-check gds picture signoff clock-report vt-mix early place-slack check-floorplan equivalence ci clean FORCE

@@ -12,6 +12,15 @@ set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Functional operation holds the scan enable and the test mode low, which
+# selects the data input of every flop and leaves the clock gates to their
+# enables.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------
 set_timing_derate -early -cell_delay 0.95
@@ -59,13 +68,24 @@ set_input_delay  {*}$apb -min 0    $apb_inputs
 set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0    $apb_outputs
 
-# scan and test
-set test_inputs  [get_ports {scan_in* scan_en test_mode}]
-set test_outputs [get_ports {scan_out*}]
-set_input_delay  {*}$core -max 355 $test_inputs
-set_input_delay  {*}$core -min 0   $test_inputs
-set_output_delay {*}$core -max 355 $test_outputs
-set_output_delay {*}$core -min 0   $test_outputs
+# scan and test: chains 0 to 29 shift on clk, chains 30 and 31 on pclk
+set core_scan_inputs  [get_ports {scan_en test_mode}]
+set core_scan_outputs {}
+set apb_scan_inputs   {}
+set apb_scan_outputs  {}
+for {set chain 0} {$chain < 32} {incr chain} {
+    set side [expr {$chain < 30 ? "core" : "apb"}]
+    lappend ${side}_scan_inputs  [get_ports "scan_in\[$chain\]"]
+    lappend ${side}_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay  {*}$core -max 355  $core_scan_inputs
+set_input_delay  {*}$core -min 0    $core_scan_inputs
+set_output_delay {*}$core -max 355  $core_scan_outputs
+set_output_delay {*}$core -min 0    $core_scan_outputs
+set_input_delay  {*}$apb  -max 5000 $apb_scan_inputs
+set_input_delay  {*}$apb  -min 0    $apb_scan_inputs
+set_output_delay {*}$apb  -max 5000 $apb_scan_outputs
+set_output_delay {*}$apb  -min 0    $apb_scan_outputs
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

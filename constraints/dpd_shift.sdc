@@ -44,17 +44,22 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb  [at_mean_arrival pclk]
 
-# core clock ports
-set core_inputs  [get_ports {band_a_* band_b_* obs_* scan_in* scan_en test_mode}]
-set core_outputs [get_ports {dac_* scan_out*}]
+# core clock ports, with scan chains 0 to 29
+set core_inputs  [get_ports {band_a_* band_b_* obs_* scan_en test_mode}]
+set core_outputs [get_ports {dac_*}]
+set apb_inputs   [get_ports {paddr* psel penable pwrite pwdata*}]
+set apb_outputs  [get_ports {prdata* pready pslverr irq}]
+for {set chain 0} {$chain < 32} {incr chain} {
+    set side [expr {$chain < 30 ? "core" : "apb"}]
+    lappend ${side}_inputs  [get_ports "scan_in\[$chain\]"]
+    lappend ${side}_outputs [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay  {*}$core -max 5000 $core_inputs
 set_input_delay  {*}$core -min 0    $core_inputs
 set_output_delay {*}$core -max 5000 $core_outputs
 set_output_delay {*}$core -min 0    $core_outputs
 
-# APB
-set apb_inputs  [get_ports {paddr* psel penable pwrite pwdata*}]
-set apb_outputs [get_ports {prdata* pready pslverr irq}]
+# APB, with scan chains 30 and 31
 set_input_delay  {*}$apb -max 5000 $apb_inputs
 set_input_delay  {*}$apb -min 0    $apb_inputs
 set_output_delay {*}$apb -max 5000 $apb_outputs

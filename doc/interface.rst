@@ -49,10 +49,10 @@ Port               Dir    Width  Clock     Meaning
 ``pready``         out    1      pclk      APB ready
 ``pslverr``        out    1      pclk      APB error
 ``irq``            out    1      pclk      level interrupt, registered
-``scan_in``        in     32               scan chain inputs, unused in the RTL
-``scan_out``       out    32               scan chain outputs, tied low in the RTL and stitched later
-``scan_en``        in     1                scan shift enable
-``test_mode``      in     1                test mode
+``scan_in``        in     32     both      scan chain inputs, unused in the RTL; [29:0] on clk, [31:30] on pclk
+``scan_out``       out    32     both      scan chain outputs, tied low in the RTL and stitched later; as ``scan_in``
+``scan_en``        in     1      clk       scan shift enable
+``test_mode``      in     1      clk       test mode
 =================  =====  =====  ========  ===============================================================
 
 In functional operation ``scan_en`` and ``test_mode`` are held at 0. In scan

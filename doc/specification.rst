@@ -487,9 +487,19 @@ chain holds flops of one clock domain only. The ports ``scan_in[31:0]``,
 and ``scan_out`` is tied low until the scan stage stitches the chains. The
 flow swaps plain flops for scan flops after the floorplan, so that placed
 timing includes them, and stitches the chains by location after the first
-global placement. No chain ends on the first stage of a synchronizer. The
-number of chains for each domain is set at the first synthesis from its flop
-count, which is given in ``runs/``.
+global placement. No chain ends on the first stage of a synchronizer. From
+the flop counts of the first synthesis, chains 0 to 29 take the flops of
+``clk`` (about 335 each) and chains 30 and 31 those of ``pclk`` (about 245
+each), so the ports of chains 30 and 31 are timed on ``pclk`` in both modes.
+Each chain ends at the end nearer the scan ports, because in ``func`` the scan
+outputs are timed at the core clock's rate. Synchronizer stages stand at the
+head of a chain, first stage before second.
+
+The scan ports have half the period of their chain's clock as their port
+budget in both modes. Layout reads one more constraint file, which is the
+``func`` constraints with ``scan_en`` and ``test_mode`` left free and their
+setup, and that of the scan inputs, not repaired, so that the shift paths
+get hold repair together with the functional paths.
 
 Every clock gate is ``dpd_clock_gate``, which holds one
 ``ICGx1_ASAP7_75t_R`` (pins ENA, SE, CLK, GCLK). Its SE pin is driven by

@@ -6,7 +6,7 @@ source flow/corners.tcl
 source flow/report_timing.tcl
 
 read_db $::env(OUT_DIR)/5_1_scan.odb
-read_sdc $::env(SDC_FUNC)
+read_sdc $::env(SDC_FLOW)
 source flow/rc.tcl
 set_thread_count $threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -101,7 +101,7 @@ puts [string repeat = 72]
 # Port budgets count from the mean clock arrival, which the SDC can take only
 # once the tree stands.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+read_sdc $::env(SDC_FLOW)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage_timing 5_2_cts_tree
@@ -109,22 +109,11 @@ report_stage_timing 5_2_cts_tree
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Setup from and to the test ports is left out of the repair. Their budgets
-# count from the mean clock arrival, so a test port on a pclk register is a
-# crossing that no layout meets, and its misses would stop the repair of the
-# functional paths early. Sign-off still times them.
-set test_inputs  [get_ports {scan_in* scan_en test_mode}]
-set test_outputs [get_ports scan_out*]
-set_false_path -setup -from $test_inputs
-set_false_path -setup -to   $test_outputs
-
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
-unset_path_exceptions -setup -from $test_inputs
-unset_path_exceptions -setup -to   $test_outputs
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ============================================================================
-# drt.tcl : detailed route, fill and the final database
+# drt.tcl : detailed route and fill
 # ============================================================================
 source flow/settings.tcl
 source flow/corners.tcl
@@ -7,7 +7,7 @@ source flow/report_timing.tcl
 
 read_db $::env(OUT_DIR)/5_3_grt.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+read_sdc $::env(SDC_FLOW)
 set_propagated_clock [all_clocks]
 source flow/rc.tcl
 set_thread_count $threads
@@ -30,29 +30,14 @@ global_connect
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
-# Final views
+# Views
 # ----------------------------------------------------------------------------
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
-write_db      $::env(OUT_DIR)/6_final.odb
-write_def     $::env(OUT_DIR)/6_final.def
-write_verilog $::env(OUT_DIR)/6_final.v
+write_db $::env(OUT_DIR)/5_4_route.odb
 
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
 set violations 0
 if {[file exists $reports/5_4_route_drc.rpt]} {
     set report [open $reports/5_4_route_drc.rpt]
-    foreach line [split [read $report] \n] {
-        if {[regexp {^\s*violation type:} $line]} { incr violations }
-    }
+    set violations [regexp -all -line {^\s*violation type:} [read $report]]
     close $report
 }
 puts "route: $violations router violations"
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_stage_timing 6_final
-report_cell_counts 6_final
-report_clock_skew
-report_design_area

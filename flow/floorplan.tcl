@@ -72,10 +72,13 @@ lassign [dict get $regions bank1]   bank1_x0
 lassign [dict get $regions capture] capture_x0 capture_y0 capture_x1 capture_y1
 set core_top [lindex $core_box 3]
 
+# Stacked macros stand a gap apart, because a pin on the top edge of one is
+# too close to the obstruction of the next for M4 spacing.
 set gain_height 46.8
+set gain_step   [snap_up [expr {$gain_height + $macro_stack_gap}] 0.048]
 set lag_y(0) [snap_down [expr {$core_top - $gain_height}] 0.048]
-set lag_y(2) [snap_down $bank0_y0 0.048]
-set lag_y(1) [snap_down [expr {($lag_y(0) + $lag_y(2)) / 2.0}] 0.048]
+set lag_y(1) [expr {$lag_y(0) - $gain_step}]
+set lag_y(2) [expr {$lag_y(0) - 2 * $gain_step}]
 set bank_x(0) [expr {$margin + [snap_down [expr {$bank0_x0 - $margin}] $site_width]}]
 set bank_x(1) [expr {$margin + [snap_up [expr {$bank1_x0 - $margin}] $site_width]}]
 set bank_orient(0) MY
@@ -84,8 +87,9 @@ set bank_orient(1) R0
 set capture_height 42.0
 set capture_width  16.72
 set capture_right  [expr {$capture_x0 + $capture_width + $capture_channel}]
-set capture_place(0) [list $capture_x0    [snap_down [expr {$capture_y1 - $capture_height}] 0.048] MY]
-set capture_place(1) [list $capture_right [snap_down [expr {$capture_y1 - $capture_height}] 0.048] R0]
+set capture_upper    [snap_up [expr {$capture_y0 + $capture_height + $macro_stack_gap}] 0.048]
+set capture_place(0) [list $capture_x0    $capture_upper MY]
+set capture_place(1) [list $capture_right $capture_upper R0]
 set capture_place(2) [list $capture_x0    $capture_y0 MY]
 set capture_place(3) [list $capture_right $capture_y0 R0]
 

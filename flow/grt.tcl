@@ -9,7 +9,7 @@ source flow/report_congestion.tcl
 
 read_db $::env(OUT_DIR)/5_2_cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+read_sdc $::env(SDC_FLOW)
 set_propagated_clock [all_clocks]
 source flow/rc.tcl
 set_thread_count $threads
@@ -32,18 +32,12 @@ global_route -congestion_report_file $reports/5_3_grt_congestion.rpt -allow_cong
 estimate_parasitics -global_routing
 report_stage_timing 5_3_grt_before
 
-set test_inputs  [get_ports {scan_in* scan_en test_mode}]
-set test_outputs [get_ports scan_out*]
-set_false_path -setup -from $test_inputs
-set_false_path -setup -to   $test_outputs
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_3_grt_congestion.rpt
-unset_path_exceptions -setup -from $test_inputs
-unset_path_exceptions -setup -to   $test_outputs
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -7,7 +7,7 @@ source flow/report_regions.tcl
 
 foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
 read_db $::env(OUT_DIR)/3_pdn.odb
-read_sdc $::env(SDC_FUNC)
+read_sdc $::env(SDC_FLOW)
 source flow/rc.tcl
 set_thread_count $threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -22,6 +22,47 @@ file mkdir $reports
 # Placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every switching port meets one buffer beside its pin, kept through repair.
+# The clocks get their trees, and the scan ports their buffers when the
+# chains are stitched.
+set port_master [[ord::get_db] findMaster $port_buffer]
+set core        [$block getCoreArea]
+set port_count  0
+foreach bterm [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} [$block getBTerms]] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[regexp {^(clk|pclk|scan_en|scan_in|scan_out)\M} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set moved [lmap iterm [$net getITerms] {
+        if {[$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]} { set iterm } else continue
+    }]
+    if {![llength $moved]} continue
+
+    set inner [odb::dbNet_create $block "port_net_$port_count"]
+    set inst  [odb::dbInst_create $block $port_master "port_buffer_$port_count"]
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $inner
+    } else {
+        [$inst findITerm A] connect $inner
+        [$inst findITerm Y] connect $net
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    incr port_count
+}
+puts "port buffers: $port_count"
 
 estimate_parasitics -placement
 repair_design

@@ -20,22 +20,6 @@ proc report_stage_timing {stage} {
                   $stage $corner $setup_wns $setup_tns $hold_wns $hold_tns]
     }
 
-    # The same without setup from and to the test ports.
-    set test_inputs  [get_ports {scan_in* scan_en test_mode}]
-    set test_outputs [get_ports scan_out*]
-    set_false_path -setup -from $test_inputs
-    set_false_path -setup -to   $test_outputs
-    foreach corner {slow fast} {
-        set setup_wns [worst_slack -max -scene $corner]
-        set setup_tns [total_negative_slack -max -scene $corner]
-        puts $summary [format "%-5s func_setup_wns_ps %9.1f" $corner $setup_wns]
-        puts $summary [format "%-5s func_setup_tns_ps %9.1f" $corner $setup_tns]
-        puts [format "%s %-5s setup WNS %7.1f ps, TNS %9.1f ps without the test ports" $stage $corner $setup_wns $setup_tns]
-    }
-    report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
-        -fields {slew capacitance fanout} > $reports/${stage}_func_paths.txt
-    unset_path_exceptions -setup -from $test_inputs
-    unset_path_exceptions -setup -to   $test_outputs
     close $summary
     report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
         -fields {slew capacitance fanout} > $reports/${stage}_paths.txt

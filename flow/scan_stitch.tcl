@@ -5,7 +5,7 @@ source flow/settings.tcl
 
 foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
 read_db $::env(OUT_DIR)/4_place.odb
-read_sdc $::env(SDC_FUNC)
+read_sdc $::env(SDC_FLOW)
 source flow/rc.tcl
 set_thread_count $threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -79,24 +79,17 @@ if {[dict size $stage_two] != [dict size $stage_one]} { error "synchronizer seco
 # ----------------------------------------------------------------------------
 # Chain count by domain
 # ----------------------------------------------------------------------------
-# All 32 port pairs are used, shared between the domains so that the longest
-# chain is as short as it can be.
+# Chains 0 to 29 shift on clk and chains 30 and 31 on pclk, as the SDCs time
+# their ports.
 set chain_ports 32
 set chain_limit 600
+set chains(clk)  30
+set chains(pclk) 2
 foreach clock $domains {
-    set count($clock) [expr {[llength $flops($clock)] + 2 * [llength $pairs($clock)]}]
+    set count [expr {[llength $flops($clock)] + 2 * [llength $pairs($clock)]}]
+    set longest [expr {int(ceil($count / double($chains($clock))))}]
+    if {$longest > $chain_limit} { error "$clock chains of $longest flops exceed $chain_limit" }
 }
-set longest 0
-for {set share 1} {$share < $chain_ports} {incr share} {
-    set length [expr {max(int(ceil($count(pclk) / double($share))), \
-                          int(ceil($count(clk) / double($chain_ports - $share))))}]
-    if {!$longest || $length < $longest} {
-        set longest     $length
-        set chains(pclk) $share
-        set chains(clk)  [expr {$chain_ports - $share}]
-    }
-}
-if {$longest > $chain_limit} { error "longest chain of $longest flops exceeds $chain_limit" }
 
 # ----------------------------------------------------------------------------
 # Order by location
@@ -133,10 +126,11 @@ foreach clock $domains {
         set from [expr {$index * $size / $chains($clock)}]
         set to   [expr {($index + 1) * $size / $chains($clock) - 1}]
         set members [lrange $walk $from $to]
-        # Each chain starts at the end nearer the scan ports on the north edge.
+        # Each chain ends at the end nearer the scan ports on the north edge,
+        # because only the scan output is timed at the core clock's rate.
         set head_y [lindex [center [lindex $members 0]] 1]
         set tail_y [lindex [center [lindex $members end]] 1]
-        if {$tail_y > $head_y} { set members [lreverse $members] }
+        if {$head_y > $tail_y} { set members [lreverse $members] }
         lappend chain_list [list $clock $members {}]
     }
 }
@@ -166,13 +160,17 @@ foreach clock $domains {
 # ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------
-# Chains are given to port pairs from west to east by the x of their heads,
-# and chain i runs from scan_in[i] to scan_out[i].
-set chain_list [lsort -command {apply {{a b} {
-    set ax [lindex [center [lindex [concat [lindex $a 2] [lindex $a 1]] 0]] 0]
-    set bx [lindex [center [lindex [concat [lindex $b 2] [lindex $b 1]] 0]] 0]
-    expr {$ax < $bx ? -1 : ($ax > $bx ? 1 : 0)}
-}}} $chain_list]
+# Within each domain, chains are given to port pairs from west to east by the
+# x of their tails, and chain i runs from scan_in[i] to scan_out[i].
+proc tail_x {chain} { lindex [center [lindex [lindex $chain 1] end]] 0 }
+set ordered {}
+foreach clock $domains {
+    set own [lsearch -all -inline -index 0 $chain_list $clock]
+    lappend ordered {*}[lsort -command {apply {{a b} {
+        expr {[tail_x $a] < [tail_x $b] ? -1 : ([tail_x $a] > [tail_x $b] ? 1 : 0)}
+    }}} $own]
+}
+set chain_list $ordered
 
 # The tied scan outputs lose their tie cells and buffers.
 set ties {}
@@ -212,6 +210,7 @@ proc add_buffer {name master input output x y} {
     [$inst findITerm Y] connect $output
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
     return $inst
 }
 

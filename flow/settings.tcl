@@ -26,6 +26,7 @@ set row_height         0.27
 set site_width         0.054
 set keepout_size       30.0
 set macro_halo         2.0
+set macro_stack_gap    1.44
 set tap_distance       25.0
 
 # The plan's regions are drawn on a 214 x 178 um core and scaled to the real one.
@@ -73,6 +74,7 @@ set routing_adjustment 0.25
 # Placement
 # ----------------------------------------------------------------------------
 set place_density      0.66
+set port_buffer        BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Clock tree
