@@ -8,3 +8,6 @@ sim_run = poppy sim $(1) --top $(2) --timescale 1ns/1ps --threads $(SIM_THREADS)
 
 # $(call fourstate_run,FILE_LIST,TOP,LOG)
 fourstate_run = poppy sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1
+
+# $(call gate_run,FILE_LIST,TOP,LOG): a netlist from X with the kit's cell models
+gate_run = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS) > $(3) 2>&1
