@@ -129,7 +129,7 @@ early: $(BUILD)/4_place.odb
 place-slack: $(BUILD)/4_place.odb
 	@$(call unless_pending,place_slack,python3 scripts/check_slack.py $(REPORTS)/4_place_timing.txt)
 
-check-floorplan: $(BUILD)/4_place.odb
+check-floorplan:
 	@echo "floorplan check of $(CHECK_DEF)"
 	@$(call unless_pending,check_floorplan,$(check_env) openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log)
 
@@ -190,6 +190,24 @@ xcheck:
 	@$(call fourstate_run,$(XCHECK_DIR)/files.f,xcheck_tb,$(XCHECK_DIR)/xcheck.log) || true
 	@grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log && echo "four-state check: pass" || { tail -5 $(XCHECK_DIR)/xcheck.log; exit 1; }
 
+# Scan shift through every chain of the final netlist.
+NETLIST        ?= $(BUILD)/6_final.v
+CHAINS         ?= $(REPORTS)/5_1_scan_chains.txt
+SCAN_DIR        = $(BUILD)/scan_shift
+STDCELL_MODELS  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+scan-shift:
+	@mkdir -p $(SCAN_DIR)
+	@python3 scripts/scan_shift_setup.py --netlist $(NETLIST) --chains $(CHAINS) --kit $(STDCELL_MODELS) \
+	    --models tb/models/*.sv rtl/models/*.sv --out $(SCAN_DIR)
+	@{ echo +incdir+$(SCAN_DIR); ls $(SCAN_DIR)/cells.v tb/models/*.sv rtl/models/*.sv $(NETLIST) tb/scan_shift_tb.sv; } > $(SCAN_DIR)/files.f
+	@rm -f $(SCAN_DIR)/scan_shift.log
+	@start=$$(date +%s); $(call gate_run,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR)/scan_shift.log) || true; \
+	echo "scan shift of $(NETLIST): $$(( $$(date +%s) - start )) s"
+	@grep -E '^chain ' $(SCAN_DIR)/scan_shift.log || true
+	@grep -Eq '^SCAN PASS' $(SCAN_DIR)/scan_shift.log && grep -E '^SCAN PASS' $(SCAN_DIR)/scan_shift.log || \
+	    { grep -E '^SCAN FAIL' $(SCAN_DIR)/scan_shift.log || tail -5 $(SCAN_DIR)/scan_shift.log; exit 1; }
+
 ci:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage
 	$(MAKE) place
@@ -206,4 +224,4 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
-.PHONY: xcheck synth floorplan pdn place scan cts grt route recover route-check gds picture signoff clock-report vt-mix early place-slack check-floorplan equivalence ci clean FORCE
+.PHONY: xcheck scan-shift synth floorplan pdn place scan cts grt route recover route-check gds picture signoff clock-report vt-mix early place-slack check-floorplan equivalence ci clean FORCE

@@ -54,6 +54,13 @@ says    = "FAIL  pin_sides"
 needs   = ["build/dpd/1_synth.v", "build/dpd/2_floorplan.odb", "build/dpd/3_pdn.odb",
            "build/dpd/4_place.odb", "build/dpd/4_place.def"]
 
+[[fault]]
+name    = "scan_chain_cut"
+build   = "python3 tests/faults/cut_chain.py build/dpd/6_final.v 0"
+command = "make scan-shift"
+says    = "SCAN FAIL chain 0"
+needs   = ["build/dpd/6_final.v", "build/dpd/reports/5_1_scan_chains.txt"]
+
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
