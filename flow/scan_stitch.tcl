@@ -203,16 +203,23 @@ set port_buffer [$db findMaster BUFx4_ASAP7_75t_R]
 set core        [$block getCoreArea]
 set row_top     [expr {[$core yMax] - round($row_height * $dbu)}]
 
-proc add_buffer {name master input output x y} {
+proc add_buffer {name master input output x y {enable NULL}} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $master $name]
     [$inst findITerm A] connect $input
+    if {$enable ne "NULL"} { [$inst findITerm B] connect $enable }
     [$inst findITerm Y] connect $output
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    $inst setDoNotTouch 1
     return $inst
 }
+
+# Outside shift each chain's scan input and scan output are held low by an
+# AND with scan_en, as the RTL ties the outputs low. The functional mode then
+# has no path from a scan input or to a scan output, and the heads and tails
+# of the chains are not port registers there.
+set port_gate [$db findMaster AND2x2_ASAP7_75t_R]
+set enable_net [[$block findBTerm scan_en] getNet]
 
 # ----------------------------------------------------------------------------
 # Stitching
@@ -229,8 +236,10 @@ for {set index 0} {$index < [llength $chain_list]} {incr index} {
     set in_x     [[$in_port getBBox] xMin]
     set out_x    [[$out_port getBBox] xMin]
 
+    set in_net   [odb::dbNet_create $block "scan_in_net_$index"]
     set head_net [odb::dbNet_create $block "scan_head_$index"]
-    add_buffer "scan_in_buffer_$index" $port_buffer [$in_port getNet] $head_net $in_x $row_top
+    add_buffer "scan_in_buffer_$index" $port_buffer [$in_port getNet] $in_net $in_x $row_top
+    add_buffer "scan_in_gate_$index" $port_gate $in_net $head_net $in_x $row_top $enable_net
     set previous $head_net
     foreach inst $order {
         set si [$inst findITerm SI]
@@ -238,7 +247,9 @@ for {set index 0} {$index < [llength $chain_list]} {incr index} {
         $si connect $previous
         set previous [[$inst findITerm QN] getNet]
     }
-    add_buffer "scan_out_buffer_$index" $port_buffer $previous [$out_port getNet] $out_x $row_top
+    set out_net [odb::dbNet_create $block "scan_out_net_$index"]
+    add_buffer "scan_out_gate_$index" $port_gate $previous $out_net $out_x $row_top $enable_net
+    add_buffer "scan_out_buffer_$index" $port_buffer $out_net [$out_port getNet] $out_x $row_top
 
     lappend lengths [llength $order]
     puts $summary [format "%-6d %-5s %6d %6d  %-50s %s" $index $clock [llength $order] [llength $heads] \
@@ -373,12 +384,14 @@ repair_design
 detailed_placement
 check_placement -verbose
 
-# Later repairs keep to the enable's own tree.
+# Later repairs keep to the enable's own tree and the scan port cells.
 foreach net [$block getNets] {
     if {[regexp {^scan_en_(tree_[0-9]+|port)$} [$net getName]]} { $net setDoNotTouch 1 }
 }
 foreach inst [$block getInsts] {
-    if {[regexp {^scan_en_(buffer_[0-9]+|port_buffer)$} [$inst getName]]} { $inst setDoNotTouch 1 }
+    if {[regexp {^scan_(en_buffer_[0-9]+|en_port_buffer|in_buffer_[0-9]+|in_gate_[0-9]+|out_buffer_[0-9]+|out_gate_[0-9]+)$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
 }
 
 write_db      $::env(OUT_DIR)/5_1_scan.odb

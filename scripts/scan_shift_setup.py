@@ -11,6 +11,7 @@ DOMAINS = ('clk', 'pclk')
 REPEATERS = re.compile(r'^(BUF|HB|INV|CKINV)')
 INVERTERS = re.compile(r'^(INV|CKINV)')
 SCAN_FLOPS = re.compile(r'^SDF')
+PORT_GATES = re.compile(r'^AND2')
 OUTPUT_PINS = {'Y', 'QN', 'Q', 'GCLK', 'CON', 'SN', 'H', 'L'}
 
 # The clock tree has no delay in this run, and some flops sit one buffer
@@ -114,6 +115,8 @@ def trace(index, drivers, pins_of):
             net = pins.get('SI')
         elif REPEATERS.match(cell) and 'A' in pins:
             inverters += bool(INVERTERS.match(cell))
+            net = pins['A']
+        elif PORT_GATES.match(cell) and 'A' in pins:
             net = pins['A']
         else:
             return flops, inverters, f'{cell} {plain}'
