@@ -43,6 +43,7 @@ $(eval $(call stage_hash,cts,$(BUILD)/5_1_scan.odb $(SDC_FLOW) $(SDC_FUNC) $(LAY
 $(eval $(call stage_hash,grt,$(BUILD)/5_2_cts.odb $(SDC_FLOW) $(SDC_FUNC) $(LAYOUT_TCL) $(TIMING_TCL) flow/report_congestion.tcl flow/grt.tcl))
 $(eval $(call stage_hash,route,$(BUILD)/5_3_grt.odb $(SDC_FLOW) $(SDC_FUNC) $(LAYOUT_TCL) $(TIMING_TCL) flow/drt.tcl))
 $(eval $(call stage_hash,recover,$(BUILD)/5_4_route.odb $(SDC_FLOW) $(SDC_FUNC) $(LAYOUT_TCL) $(TIMING_TCL) flow/recover.tcl))
+$(eval $(call stage_hash,eco,$(BUILD)/5_5_recover.odb $(SDC_FLOW) $(SDC_FUNC) $(LAYOUT_TCL) $(TIMING_TCL) flow/eco.tcl))
 $(eval $(call stage_hash,gds,$(BUILD)/6_final.def flow/merge_gds.py flow/config.mk))
 
 layout_env = NETLIST=$(BUILD)/1_synth.v SDC_FLOW=$(SDC_FLOW) OUT_DIR=$(BUILD) REPORTS=$(REPORTS)
@@ -93,10 +94,15 @@ $(BUILD)/5_4_route.odb: $(BUILD)/.route.hash
 	@mkdir -p $(LOGS) $(REPORTS)
 	@time $(layout_env) $(call run_layout,flow/drt.tcl) 2>&1 | tee $(LOGS)/5_4_route.log
 
-recover: $(BUILD)/6_final.def
-$(BUILD)/6_final.def: $(BUILD)/.recover.hash
+recover: $(BUILD)/5_5_recover.odb
+$(BUILD)/5_5_recover.odb: $(BUILD)/.recover.hash
 	@mkdir -p $(LOGS) $(REPORTS)
-	@time $(layout_env) $(call run_layout,flow/recover.tcl) 2>&1 | tee $(LOGS)/6_recover.log
+	@time $(layout_env) $(call run_layout,flow/recover.tcl) 2>&1 | tee $(LOGS)/5_5_recover.log
+
+eco: $(BUILD)/6_final.def
+$(BUILD)/6_final.def: $(BUILD)/.eco.hash
+	@mkdir -p $(LOGS) $(REPORTS)
+	@time $(layout_env) $(call run_layout,flow/eco.tcl) 2>&1 | tee $(LOGS)/5_6_eco.log
 
 gds: $(BUILD)/6_final.gds
 $(BUILD)/6_final.gds: $(BUILD)/.gds.hash
@@ -144,6 +150,10 @@ signoff: $(BUILD)/6_final.gds
 	@status=0; \
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory route-check || status=1; \
+	$(MAKE) --no-print-directory review-layout || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory vt-mix || status=1; \
 	exit $$status
@@ -151,9 +161,10 @@ signoff: $(BUILD)/6_final.gds
 # The routed database in each sign-off mode: constraints, slack, supply pins,
 # unrouted nets and router violations. A failure passes only under its own
 # key in signoff/pending.
-route_check_env = CHECK_DB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/6_final.spef CHECK_DRC=$(REPORTS)/5_4_route_drc.rpt
+route_check_env = CHECK_DB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/6_final.spef CHECK_DRC=$(REPORTS)/5_6_eco_drc.rpt
 
 route-check: $(FINAL_DEF)
+	@mkdir -p $(LOGS) $(REPORTS)
 	@for mode in func shift; do \
 	    report=$(REPORTS)/6_final_checks_$$mode.txt; rm -f $$report; \
 	    CHECK_MODE=$$mode CHECK_SDC=constraints/dpd_$$mode.sdc CHECK_REPORT=$$report $(route_check_env) $(layout_env) \
@@ -169,6 +180,14 @@ route-check: $(FINAL_DEF)
 	    if grep -Eq "^$$key[[:space:]]" signoff/pending; then echo "open item $$key: listed in signoff/pending"; \
 	    else echo "route check: $$key fails and is not listed"; status=1; fi; \
 	done; exit $$status
+
+# Routed figures of the review's layout findings: hold and setup at every
+# SRAM input and the slack of the output stage beyond bank 1.
+review-layout: $(FINAL_DEF)
+	@mkdir -p $(LOGS) $(REPORTS)
+	@CHECK_SDC=$(SDC_FUNC) CHECK_REPORT=$(REPORTS)/6_final_review.txt $(route_check_env) $(layout_env) \
+	    $(call run_layout,scripts/review_layout.tcl) > $(LOGS)/review_layout.log 2>&1 || { tail -5 $(LOGS)/review_layout.log; exit 1; }
+	@cat $(REPORTS)/6_final_review.txt
 
 clock-report: $(FINAL_DEF)
 	@echo "clock latency and skew of $(FINAL_DEF)"
@@ -214,7 +233,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) place-slack
 	$(MAKE) check-floorplan
-	$(MAKE) recover
+	$(MAKE) eco
 	$(MAKE) route-check
 	$(MAKE) check-floorplan CHECK_DEF=$(FINAL_DEF)
 	$(MAKE) equivalence
@@ -224,4 +243,4 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
-.PHONY: xcheck scan-shift synth floorplan pdn place scan cts grt route recover route-check gds picture signoff clock-report vt-mix early place-slack check-floorplan equivalence ci clean FORCE
+.PHONY: xcheck scan-shift synth floorplan pdn place scan cts grt route recover eco route-check review-layout gds picture signoff clock-report vt-mix early place-slack check-floorplan equivalence ci clean FORCE

@@ -29,7 +29,11 @@ global_route -congestion_report_file $reports/5_3_grt_congestion.rpt -allow_cong
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Port budgets take the mean clock arrival when the SDC is read, so it is
+# read again once the routes give the clock wires their load.
 estimate_parasitics -global_routing
+read_sdc $::env(SDC_FLOW)
+set_propagated_clock [all_clocks]
 report_stage_timing 5_3_grt_before
 
 global_route -start_incremental
