@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : hold repair on the routed database, final views
+# eco.tcl : setup and hold repair on the routed database, final views
 # ============================================================================
 source flow/settings.tcl
 source flow/corners.tcl
@@ -15,11 +15,11 @@ set block   [ord::get_db_block]
 set reports $::env(REPORTS)
 
 # ----------------------------------------------------------------------------
-# Hold on extracted wires
+# Repair on extracted wires
 # ----------------------------------------------------------------------------
-# Routed wires give a few port paths less hold than the global-route
-# estimates that the last repair saw, so hold is repaired once more on the
-# extracted database. Only new and resized cells move, and only their nets
+# Routed wires give a few paths less setup and a few port paths less hold
+# than the global-route estimates that the last repair saw, so both are
+# repaired once more on the extracted database. Only new and resized cells move, and only their nets
 # are routed again.
 # The timer reads the extraction back from SPEF ahead of the constraints, as
 # sign-off does, because the port budgets take the mean clock arrival when
@@ -38,6 +38,7 @@ foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMast
 
 remove_fillers
 global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
 set added   0
