@@ -567,6 +567,19 @@ Core                                                       38,210
 With width 1.2 h and 1.2 h^2 = 38,210 um2, the height is 178.4 um and the
 width 214.1 um. The plan uses a core of 214 x 178 um, which gives 63.2%.
 
+At RTL freeze the outline below was fixed from the synthesized area of the
+frozen RTL (10,108.3 um2 of cells and 12,145.6 um2 of macros, 63.01%). The
+floorplan script places the core at these sizes from then on and only
+reports the size that the synthesized area would give.
+
+=========================  ===========================
+Item                       Size (um)
+=========================  ===========================
+Die                        212.868 x 177.390
+Core                       208.548 x 173.070
+Core margin                2.16 on every side
+=========================  ===========================
+
 13.2 Regions
 ------------
 
@@ -866,3 +879,11 @@ unknown after reset, clock skew and latency, and the floorplan rules of
 section 13 (``scripts/check_floorplan.tcl``). Each of these checks must
 fail when it cannot run, and each is shown to fail once on a bad input. The
 runs and their results are recorded in ``runs/``.
+
+16 RTL Freeze
+=============
+
+The RTL is frozen at the commit titled "Freeze the RTL at K = 4 and fix the
+outline", whose RTL is that of the K = 4 tap count. The outline of section
+13.1 is fixed there. From then on an RTL change needs a reason from a
+report, a review or a failing test, written in its commit and in ``runs/``.

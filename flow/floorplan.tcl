@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Outline from the synthesized area
+# Outline
 # ----------------------------------------------------------------------------
 # Utilization counts cells and macros over the core less the keep-out, and the
 # die is 1.2 times as wide as it is tall.
@@ -39,6 +39,10 @@ set linear      [expr {2.0 * $margin * ($ratio + 1.0)}]
 set die_height  [expr {($linear + sqrt($linear * $linear - 4.0 * $ratio * (4.0 * $margin * $margin - $needed))) / (2.0 * $ratio)}]
 set core_height [expr {round(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
 set core_width  [expr {round(($ratio * $die_height - 2.0 * $margin) / $site_width) * $site_width}]
+puts [format "outline: %.3f x %.3f um core from the synthesized area" $core_width $core_height]
+
+# The outline was fixed at RTL freeze, and the sized one is only reported.
+lassign $frozen_core_size core_width core_height
 set die_width   [expr {$core_width + 2.0 * $margin}]
 set die_height  [expr {$core_height + 2.0 * $margin}]
 set core_box    [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

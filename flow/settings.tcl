@@ -20,6 +20,7 @@ set threads      $::env(LAYOUT_THREADS)
 # Floorplan
 # ----------------------------------------------------------------------------
 set target_utilization 0.63
+set frozen_core_size   {208.548 173.070}
 set die_ratio          1.2
 set core_margin        2.16
 set row_height         0.27
