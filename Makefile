@@ -46,7 +46,7 @@ $(eval $(call stage_hash,recover,$(BUILD)/5_4_route.odb $(SDC_FLOW) $(SDC_FUNC) 
 $(eval $(call stage_hash,eco,$(BUILD)/5_5_recover.odb $(SDC_FLOW) $(SDC_FUNC) $(LAYOUT_TCL) $(TIMING_TCL) flow/eco.tcl))
 $(eval $(call stage_hash,gds,$(BUILD)/6_final.def flow/merge_gds.py flow/config.mk))
 
-layout_env = NETLIST=$(BUILD)/1_synth.v SDC_FLOW=$(SDC_FLOW) OUT_DIR=$(BUILD) REPORTS=$(REPORTS)
+layout_env = NETLIST=$(BUILD)/1_synth.v SDC_FLOW=$(SDC_FLOW) SDC_FUNC=$(SDC_FUNC) OUT_DIR=$(BUILD) REPORTS=$(REPORTS)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -238,6 +238,7 @@ ci:
 	$(MAKE) check-floorplan CHECK_DEF=$(FINAL_DEF)
 	$(MAKE) equivalence
 	$(MAKE) xcheck
+	$(MAKE) scan-shift
 
 clean:
 	rm -rf $(BUILD)

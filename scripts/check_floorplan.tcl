@@ -230,13 +230,14 @@ foreach bank {0 1} {
 rule gain_orientation [expr {![llength $bad]}] [expr {[llength $bad] ? $bad : "bank 0 MY, bank 1 R0, pins facing the channel, lag 0 at the top"}]
 
 # Capture: two columns of two at the southwest, the left ones mirrored, pins
-# facing a shared channel.
+# facing a shared channel. The upper pair stands one stack gap above the
+# plan's 84 um region.
 set bad {}
 set left {}
 set right {}
 dict for {index inst} $capture {
     lassign [box_of [$inst getBBox]] x0 y0 x1 y1
-    if {$x0 < $west_x1 && $y1 <= $west_y0 + 1e-3} {
+    if {$x0 < $west_x1 && $y1 <= $west_y0 + $macro_stack_gap + 1e-3} {
         if {[$inst getOrient] eq "MY"} { lappend left $x1 } elseif {[$inst getOrient] eq "R0"} { lappend right $x0 } else { lappend bad "mem$index:[$inst getOrient]" }
     } else {
         lappend bad "mem$index:outside"
