@@ -97,10 +97,10 @@ still held for the fixed plan and are fixed in the Emory-DPD Specification.
        region is sized from the synthesized area of its units for at most
        about 65% placed density.
      - Placement stage, which reports the density of each region after
-       global placement (``flow/report_regions.tcl``), and
-       ``scripts/check_floorplan.tcl`` for the outline and utilization.
-       Global routing, with the congestion and overflow in the channel. The
-       outline figures follow the first synthesis.
+       global placement (``flow/report_regions.tcl``), and global routing
+       with usage and overflow by layer and region. Run ``layout_closure``:
+       channel 57.8% and west 54.2% after global placement, 37 tracks over
+       the adjusted capacity in the channel, and 0 router violations.
    * - DR-7
      - Four capture macros of 16.72 um side by side need 66.9 um from x 0,
        but the bank 0 column started at x 52 and, holding 140.4 um of macros
@@ -111,8 +111,9 @@ still held for the fixed plan and are fixed in the Emory-DPD Specification.
        with their pins facing a shared channel. The bank columns are
        33.25 um wide, with halos.
      - Floorplan stage, with ``check_placement`` and the macro overlap and
-       halo check of ``scripts/check_floorplan.tcl``. CI fails on an illegal
-       macro.
+       halo check of ``scripts/check_floorplan.tcl``, which CI runs on the
+       placed and the final DEF. Run ``layout_closure``: no overlap, no cell
+       within the 2 um halo, and stacked macros 1.44 um apart.
    * - DR-8
      - The two IM3 terms need about 20 real multipliers with complex
        products of four multipliers, about 20,900 cells at the 980 cells a
@@ -133,15 +134,20 @@ still held for the fixed plan and are fixed in the Emory-DPD Specification.
        256-bit staging register sits in the channel, so only that pair and
        ``pwdata`` cross.
      - Global routing stage, with usage and overflow per layer over the bank
-       1 column. Routing stage, with the slack of the reduction stage.
+       1 column, and ``make review-layout`` for the slack of the paths into
+       the output stage. Run ``layout_closure``: 24,784 um of M6 over bank
+       1 with 101 tracks over the adjusted capacity and no router
+       violation, and the output stage meets by 24.9 ps at SS.
    * - DR-10
      - At FF the SRAM input hold of 50 ps, derated by 10%, leaves 0 to 14 ps
        of margin from the nearest launching flops.
      - minor
      - The SRAM clock pins may arrive about 50 ps early, and hold repair is
        checked at FF.
-     - Clock tree and routing stages, with the hold slack at every SRAM input
-       pin at FF in the routed sign-off run
+     - Clock tree stage, which moves the SRAM clock pins up the tree, and
+       ``make review-layout`` for the hold slack at every SRAM input. Run
+       ``layout_closure``: the least hold at an SRAM input is 20.9 ps (the
+       worst corner, by the flow's extraction).
    * - DR-11
      - The observation capture started at the first decimated sample after
        the trigger pair. With a band period of 4.59 cycles, pair 0 and

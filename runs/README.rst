@@ -161,9 +161,21 @@ extracted layout, where the others give the router's.
      - 153
      - 6
      - 24,283
+   * - ``layout_closure``
+     - Whole sign-off run
+     - 25.1
+     - 0.0
+     - 14.0
+     - 273
+     - 0
+     - 24,285
 
 The records are ``runs/layout_first_route.rst`` for the first two rows and
 ``runs/signoff_first.rst`` for the third, all at K = 6. The last row is the
 K = 4 layout of ``runs/tap_count.rst``, with the router's own extraction;
 its worst hold misses start at ``scan_in`` ports, and a few register paths
-from ``u_core_ctrl`` miss by up to 9 ps by that extraction.
+from ``u_core_ctrl`` miss by up to 9 ps by that extraction. The router's
+figures of that row were later found to come from the wires of the session
+rather than from the extraction, which read the register paths at +16.8 ps.
+The row ``layout_closure`` is the whole sign-off run of
+``runs/layout_closure.rst``, after leakage recovery and the ECO.

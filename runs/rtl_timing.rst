@@ -39,3 +39,47 @@ Worst stage of the trial synthesis     tap reduction  rotator
 Placed setup WNS at SS, ideal clocks   not run        -78.7 ps
 Routed register paths at SS            not run        +27 ps
 =====================================  =============  ============
+
+3. Carry-save products at K = 4
+===============================
+
+At K = 4 the worst placed path ran through the tap reduction
+(``u_taps.common_high_r[2][19]`` to ``u_taps.partial_r[1][28]``,
+-103.0 ps), four FAx1 levels of about 100 ps each in one stage. Eight RTL
+trials followed, all kept bit-exact to the model and at the latency of 12
+cycles, and none reached the 35 ps bound. They were run in a build folder
+of their own, and none of the RTL was kept.
+
+=====  ==========================================================  ===========  ===================
+Trial  Change                                                      Synth cells  Placed WNS (ps)
+=====  ==========================================================  ===========  ===================
+base   none                                                        73,264       -103.0
+1      FAx1 and HAxp5 barred from synthesis                        83,740       -51.4
+2      tap reduction cut to three levels, rotator add split        69,995       -56.8
+3      every product left as carry-save words                      71,649       -350.6
+4      operands encoded a stage early, carry-save rounding         74,501       -62.7
+5      product pairs kept, S9 to S12 rebalanced                    75,712       -65.3
+6      trial 5 without early encoding                              73,490       -137.9
+7      trial 5 with the constant words of each pair joined         72,072       -93.3
+8      trial 7 with the tap and combiner trees merged per part     75,471       -44.7
+=====  ==========================================================  ===========  ===================
+
+The best trial, 8, moved the worst placed path to -44.7 ps but added 2,458
+registers (+23%) and would have placed about 90,000 cells, against the
+specification's 84,000. In every trial the figure moved by 30 to 40 ps
+between runs with unrelated edits, and much of the placed miss came from
+legalization: cells that global placement left over the bank 1 column were
+pushed up to 38 um aside after repair (-48.9 ps at the end of repair became
+-103.0 ps after legalization). A trial with hard blockages over the macros
+and their halos gave -145.2 ps on the same netlist, so it was not kept.
+
+The RTL was frozen at K = 4 as it stood, because the routed layout meets
+setup at SS with the flow's repair margin of 15 ps (``runs/layout_closure.rst``).
+The placed bound stays open as ``place_slack`` with its figure, after these
+attempts: the stage split of section 1, the carry-save trials above, and the
+blockage trial.
+
+These trials also showed that the testbench misses a rounding-tie error in
+the observation filters: an inverted tie condition passed all ten runs. The
+trials were checked against the committed units in lockstep instead, over
+one to three million cycles each. The gap is listed in ``tb/README.rst``.
