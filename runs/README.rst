@@ -178,4 +178,5 @@ from ``u_core_ctrl`` miss by up to 9 ps by that extraction. The router's
 figures of that row were later found to come from the wires of the session
 rather than from the extraction, which read the register paths at +16.8 ps.
 The row ``layout_closure`` is the whole sign-off run of
-``runs/layout_closure.rst``, after leakage recovery and the ECO.
+``runs/layout_closure.rst``, after leakage recovery and the ECO. The run
+``layout_pass`` of the same record gave the same figures and SIGNOFF PASS.

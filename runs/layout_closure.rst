@@ -111,3 +111,17 @@ The placed slack on ideal clocks is -209.3 ps, in the tap reduction, so the
 5% bound at placement stays open as ``place_slack`` (``runs/rtl_timing.rst``,
 section 3). The testbench does not detect a rounding-tie error in the
 observation filters (``tb/README.rst``, section 6).
+
+5. Whole Run After the Fix
+==========================
+
+The whole run ``layout_pass`` (``signoff run signoff/dpd.toml -j 6``)
+judged the layout rebuilt from the freeze commit onward, which gave the same
+figures as above to the last digit, and ended as below. The record check
+compared its figures with ``runs/signoff.csv``.
+
+::
+
+    PASS  faults       2 of 2 items passed, 83 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dpd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
