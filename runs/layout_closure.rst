@@ -65,7 +65,7 @@ LVT cells                        23,265 (27.3%)     20,277 (23.8%)
 RVT cells                        35,925 (42.2%)     55,774 (65.5%)
 ===============================  =================  =================
 
-The stage took 20 to 50 minutes at 8 threads in different runs, with the same result. The ECO that follows added
+The stage took 20 to 60 minutes at 8 threads in different runs, with the same result; most of the longer runs went to a second pass that kept almost no swap. The ECO that follows added
 32 cells and resized 16, with 0 router violations.
 
 3. Sign-off Figures
