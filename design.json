@@ -73,7 +73,8 @@
       "+test=tables",
       "+test=capture",
       "+test=resets",
-      "+test=reset_start +verilator+rand+reset+2"
+      "+test=reset_start +verilator+rand+reset+2",
+      "+test=ties"
     ]
   },
   "spec": "doc/specification.rst",

@@ -827,8 +827,10 @@ full-scale data), ``saturate``, ``lost_b`` (band B misses one sample in
 mid-stream and band A is one longer), ``disabled_b`` (BAND_CTRL = 1),
 ``apply`` (the second configuration changes offsets, shift and coefficients
 and swaps the bank), ``capture`` (observation traffic with a small W),
-``tables`` (random full words for write and read-back) and ``reset_start``
-(traffic straight after reset with the reset configuration). Each is made
+``tables`` (random full words for write and read-back), ``reset_start``
+(traffic straight after reset with the reset configuration) and ``ties``
+(observation samples placed on rounding ties of both observation filters,
+with a capture of W = 256). Each is made
 for the default ``NUM_TAPS`` of ``rtl/dpd.sv``.
 
 15.2 Testbench
@@ -860,6 +862,8 @@ Run              What it covers
 ``resets``       each reset alone and both together at the minimum length, in mid-traffic, across every cycle
                  of a handshake, traffic and an access in the first cycle after each reset ends
 ``reset_start``  traffic straight after reset from a random start state (``reset_start``)
+``ties``         exact rounding ties of both signs at the mix products and the decimated outputs of both
+                 observation filters, d(3) to d(514) of both bands compared (``ties``)
 ===============  ===============================================================================================
 
 The workload at 4.5 cycles a band sample gives 4 / (4.5 x 0.709 ns) =

@@ -145,9 +145,13 @@ def rotate(sample, accumulator):
     return complex_round(complex_multiply(sample, (cosv(index), sinv(index))), 14)
 
 
-def derotate(sample, accumulator):
+def derotation_product(sample, accumulator):
     index = (accumulator >> 16) & 255
-    return complex_round(complex_multiply(sample, (cosv(index), -sinv(index))), 14)
+    return complex_multiply(sample, (cosv(index), -sinv(index)))
+
+
+def derotate(sample, accumulator):
+    return complex_round(derotation_product(sample, accumulator), 14)
 
 
 def envelope(sample):
@@ -175,11 +179,19 @@ def output_sample(accumulator):
     return (sat(rnd(accumulator[0], 14), 16), sat(rnd(accumulator[1], 14), 16))
 
 
-def decimate(window):
+def decimation_sum(window):
     """window = (w(4m+3), w(4m+2), ..., w(4m-3))."""
     real = sum(h * w[0] for h, w in zip(DECIMATION_TAPS, window))
     imag = sum(h * w[1] for h, w in zip(DECIMATION_TAPS, window))
-    return (sat(rnd(real, 4), 16), sat(rnd(imag, 4), 16))
+    return (real, imag)
+
+
+def decimation_round(total):
+    return (sat(rnd(total[0], 4), 16), sat(rnd(total[1], 4), 16))
+
+
+def decimate(window):
+    return decimation_round(decimation_sum(window))
 
 
 # ============================================================================
@@ -284,6 +296,12 @@ class Result:
     address:     list = field(default_factory=list)
     reads:       set = field(default_factory=set)
     peaks:       dict = field(default_factory=dict)
+
+    # Per band, the NCO accumulator and mix product of each obs sample and
+    # the decimator sum of each d(m), all before rounding
+    obs_phase:   list = field(default_factory=lambda: [[], []])
+    obs_mix:     list = field(default_factory=lambda: [[], []])
+    obs_sum:     list = field(default_factory=lambda: [[], []])
 
     def dec(self, band):
         return self.dec_b if band else self.dec_a
@@ -455,12 +473,17 @@ def _observe(result, obs, applies):
         # Rotation and decimation
         sample = unpack(word)
         for b in (0, 1):
-            shifted = derotate(sample, accumulator[b])
+            product = derotation_product(sample, accumulator[b])
+            shifted = complex_round(product, 14)
             _peak(peaks, "obs_rotator", *shifted)
+            result.obs_phase[b].append(accumulator[b])
+            result.obs_mix[b].append(product)
             accumulator[b] = (accumulator[b] + offset[b]) & PHASE_MASK
             window[b] = [shifted] + window[b][:-1]
             if index % 4 == 3:
-                result.dec(b).append(pack(decimate(window[b])))
+                total = decimation_sum(window[b])
+                result.obs_sum[b].append(total)
+                result.dec(b).append(pack(decimation_round(total)))
 
 
 def capture(result, start_pair, cap_words):

@@ -5,6 +5,7 @@
 
 import argparse
 import filecmp
+import math
 import os
 import re
 import shutil
@@ -153,6 +154,205 @@ def random_tables(rng, banks, gain_bits=16):
 
 
 # ============================================================================
+# Rounding ties in the observation filters
+# ============================================================================
+
+MIX_SHIFT   = 14
+SUM_SHIFT   = 4
+MIX_MODULUS = 1 << MIX_SHIFT
+SUM_MODULUS = 1 << SUM_SHIFT
+
+# Parts of the decimator sums put on a tie in successive blocks, as
+# (band, part) with part 0 for I and 1 for Q
+SUM_TARGETS = (((0, 0), (0, 1)), ((1, 0), (1, 1)), ((0, 0), (1, 1)), ((0, 1), (1, 0)))
+
+# Signs of the mix parts wanted at successive tie samples
+MIX_SIGNS = ((1, 1), (1, -1), (-1, -1), (-1, 1))
+
+
+def congruence(factor, target, modulus):
+    """Every x in [0, modulus) with factor * x = target mod modulus, for a
+    power-of-two modulus."""
+    common = math.gcd(factor, modulus)
+    if target % common:
+        return []
+    reduced = modulus // common
+    first = (target // common) * pow(factor // common, -1, reduced) % reduced
+    return [first + k * reduced for k in range(common)]
+
+
+def mix_tie_residues(index):
+    """(zI, zQ) residues, with their modulus, that put both parts of
+    z (cos - j sin) at NCO index `index` exactly half-way, or None.
+
+    Dividing out the common power of two of cos and sin leaves one of them
+    odd, and eliminating zQ gives zI (cos^2 + sin^2) = half (cos - sin)."""
+    cosine, sine = model.cosv(index), model.sinv(index)
+    scale = math.gcd(cosine, sine, MIX_MODULUS)
+    if scale == MIX_MODULUS:
+        return None
+    modulus = MIX_MODULUS // scale
+    half = modulus // 2
+    c, s = cosine // scale, sine // scale
+    pairs = []
+    for real in congruence(c * c + s * s, half * (c - s), modulus):
+        if s % 2:
+            imag = (half - real * c) * pow(s, -1, modulus) % modulus
+        else:
+            imag = (half + real * s) * pow(c, -1, modulus) % modulus
+        pairs.append((real, imag))
+    return (modulus, pairs) if pairs else None
+
+
+def is_mix_tie(value):
+    return value % MIX_MODULUS == MIX_MODULUS // 2
+
+
+def is_sum_tie(value):
+    return value % SUM_MODULUS == SUM_MODULUS // 2
+
+
+def lift(rng, residue, modulus, amplitude):
+    low = -((amplitude + residue) // modulus)
+    high = (amplitude - 1 - residue) // modulus
+    return residue + modulus * rng.span(low, high)
+
+
+def both_parts_tie(rng, accumulator, amplitude):
+    found = mix_tie_residues((accumulator >> 16) & 255)
+    if found is None:
+        return None
+    modulus, pairs = found
+    real, imag = pairs[rng.below(len(pairs))]
+    return (lift(rng, real, modulus, amplitude), lift(rng, imag, modulus, amplitude))
+
+
+def one_part_tie(rng, accumulator, part, amplitude):
+    """A random component, and the other solved so that one mix part ties.
+    The random component keeps the low product bits busy, which the
+    samples of a tie in both parts, mostly multiples of 8192, do not."""
+    index = (accumulator >> 16) & 255
+    cosine, sine = model.cosv(index), model.sinv(index)
+    factors = (cosine, sine) if part == 0 else (-sine, cosine)
+    for _ in range(8):
+        free = rng.below(2)
+        value = rng.span(-amplitude, amplitude - 1)
+        target = MIX_MODULUS // 2 - factors[free] * value
+        residues = congruence(factors[1 - free] % MIX_MODULUS, target % MIX_MODULUS, MIX_MODULUS)
+        if residues:
+            other = lift(rng, residues[rng.below(len(residues))], MIX_MODULUS, amplitude)
+            return (value, other) if free == 0 else (other, value)
+    return None
+
+
+def mix_tie_sample(rng, accumulator, part, signs, amplitude):
+    """A sample on a tie in mix part `part` of one filter, or in both parts
+    for part None, with the wanted signs where a few draws find them."""
+    sample = None
+    for _ in range(16):
+        if part is None:
+            sample = both_parts_tie(rng, accumulator, amplitude)
+        else:
+            sample = one_part_tie(rng, accumulator, part, amplitude)
+        if sample is None:
+            return None
+        product = model.derotation_product(sample, accumulator)
+        parts = (0, 1) if part is None else (part,)
+        if all(product[p] * signs[p] > 0 for p in parts):
+            break
+    return sample
+
+
+def tie_obs(rng, phases, count, amplitude):
+    """Obs samples 4m to 4m+2 put mix parts of one filter on a tie, both
+    parts, then I, then Q, with the filters taking turns. Sample 4m+3, which
+    enters d(m) with weight 1, is drawn until two parts of the decimator
+    sums of d(m) are on a tie."""
+    samples = []
+    mixed = ([], [])
+    turn = 0
+    for index in range(count):
+        if index % 4 < 3:
+            sample = None
+            part = (None, 0, 1)[index % 4]
+            for band in (turn % 2, 1 - turn % 2):
+                sample = mix_tie_sample(rng, phases[band][index], part, MIX_SIGNS[turn // 2 % 4],
+                                        amplitude)
+                if sample is not None:
+                    break
+            turn += 1
+            if sample is None:
+                sample = (rng.span(-amplitude, amplitude - 1), rng.span(-amplitude, amplitude - 1))
+        else:
+            targets = SUM_TARGETS[index // 4 % len(SUM_TARGETS)]
+            partial = {}
+            for band, part in targets:
+                window = mixed[band][-1:-len(model.DECIMATION_TAPS):-1]
+                partial[band, part] = sum(h * w[part] for h, w in
+                                          zip(model.DECIMATION_TAPS[1:], window))
+            best = None
+            for _ in range(4096):
+                sample = (rng.span(-amplitude, amplitude - 1), rng.span(-amplitude, amplitude - 1))
+                hits = 0
+                for band, part in targets:
+                    shifted = model.derotate(sample, phases[band][index])
+                    hits += is_sum_tie(partial[band, part] + shifted[part])
+                if best is None or hits > best[0]:
+                    best = (hits, sample)
+                if hits == len(targets):
+                    break
+            sample = best[1]
+        for band in (0, 1):
+            mixed[band].append(model.derotate(sample, phases[band][index]))
+        samples.append(model.pack(sample))
+    return samples
+
+
+def rnd_toward_zero(value, shift):
+    """The rounding of a tie condition with its sign inverted."""
+    half = 1 << (shift - 1)
+    if value < 0:
+        return -((-value + half - 1) >> shift)
+    return (value + half - 1) >> shift
+
+
+def tie_summary(result, first, count):
+    """Ties at both rounding points of each filter that reach d(first) to
+    d(first + count - 1), and the d(m) that change when ties round toward
+    zero at either point. Returns the report lines and the eight tie counts."""
+    taps = len(model.DECIMATION_TAPS)
+    lines = ["rounding ties that reach d(%d) to d(%d) of each band" % (first, first + count - 1),
+             "%-4s %8s %8s %9s %9s %12s %13s" % ("band", "mix +", "mix -", "output +", "output -",
+                                                  "mix fault", "output fault")]
+    counts = []
+    for band, name in ((0, "A"), (1, "B")):
+        products = result.obs_mix[band][max(0, 4 * first - 3):4 * (first + count)]
+        sums = result.obs_sum[band][first:first + count]
+        mix = [value for product in products for value in product if is_mix_tie(value)]
+        output = [value for total in sums for value in total if is_sum_tie(value)]
+
+        # decimator fed by a mix rounding with ties toward zero
+        shifted = [(rnd_toward_zero(p[0], MIX_SHIFT), rnd_toward_zero(p[1], MIX_SHIFT))
+                   for p in result.obs_mix[band]]
+        mix_fault = 0
+        output_fault = 0
+        for m, total in enumerate(sums, first):
+            good = model.decimation_round(total)
+            window = [shifted[i] if i >= 0 else (0, 0) for i in range(4 * m + 3, 4 * m + 3 - taps, -1)]
+            mix_fault += model.decimation_round(model.decimation_sum(window)) != good
+            output_fault += tuple(model.sat(rnd_toward_zero(v, SUM_SHIFT), 16) for v in total) != good
+
+        tally = [sum(v > 0 for v in mix), sum(v < 0 for v in mix),
+                 sum(v > 0 for v in output), sum(v < 0 for v in output)]
+        counts += tally
+        lines.append("%-4s %8d %8d %9d %9d %12s %13s"
+                     % (name, *tally, "%d of %d" % (mix_fault, count),
+                        "%d of %d" % (output_fault, count)))
+    lines.append("a fault column counts the d(m) that change when ties round toward zero there")
+    return lines, counts
+
+
+# ============================================================================
 # Case description
 # ============================================================================
 
@@ -170,6 +370,7 @@ class Case:
     pair_low:   int = 0
     candidates: int = 1
     applied:    bool = True
+    ties:       tuple = None
     notes:      list = field(default_factory=list)
 
     def applies(self, candidate):
@@ -345,8 +546,33 @@ def case_reset_start(num_taps):
     return case
 
 
+def case_ties(num_taps):
+    rng = Random(0x71E5)
+    pairs = 512
+    first = model.Config(band_ctrl=3, freq_a=0x0C49BA, freq_b=0xF2B021, env_shift=26,
+                         coef1=complex_word(-410, 233), coef2=complex_word(175, -302),
+                         obs_delay=3, cap_words=0)
+    length = obs_length(pairs, first)
+    applies = [model.Apply(0, first)]
+
+    # the NCO phases do not depend on the obs data
+    probe = model.run([0] * pairs, [0] * pairs, [0] * length, model.Tables(), applies,
+                      pairs=1, num_taps=num_taps)
+    case = Case("ties", pairs, first,
+                random_samples(rng, pairs, 16384), random_samples(rng, pairs, 16384),
+                tie_obs(rng, probe.obs_phase, length, 24576),
+                predistortion_tables(rng, num_taps, (0,)))
+    case.ties = (first.obs_delay, 2 * 256)
+    case.notes.append("obs samples 4m, 4m+1 and 4m+2 put both mix parts, then I, then Q of one"
+                      " filter on a rounding tie, the filters taking turns")
+    case.notes.append("obs sample 4m+3 puts two parts of the decimator sums of d(m) on a tie")
+    case.notes.append("a capture of W = 256 that starts at pair 0 holds d(%d) to d(%d)"
+                      % (first.obs_delay, first.obs_delay + 511))
+    return case
+
+
 CASES = (case_basic, case_fullscale, case_saturate, case_lost_b, case_disabled_b,
-         case_apply, case_capture, case_tables, case_reset_start)
+         case_apply, case_capture, case_tables, case_reset_start, case_ties)
 
 
 # ============================================================================
@@ -407,6 +633,13 @@ def build(case, num_taps, folder):
                      " so its obs offsets load at obs sample %d" % (4 * case.first.obs_delay))
     notes.append("envelope addresses: " + address_summary(results))
     notes.append(saturation_summary(results))
+    if case.ties is not None:
+        lines, counts = tie_summary(results[0], *case.ties)
+        for line in lines:
+            print("gen_cases: %s: %s" % (case.name, line))
+        if min(counts) == 0:
+            sys.exit("gen_cases: case %s lacks a tie of one sign at one rounding point" % case.name)
+        notes += lines
 
     os.makedirs(folder, exist_ok=True)
     write_hex(os.path.join(folder, "params.hex"), params, notes)

@@ -1638,7 +1638,7 @@ module dpd_tb;
   task automatic read_memory(int memory, int samples);
     wr(REG_CAP_ADDR, memory << 9);
     for (int s = 0; s < samples; s++) rd(REG_CAP_DATA, memory_words[memory][s]);
-    rd_expect(REG_CAP_ADDR, (memory << 9) | samples, 32'h7FF, "CAP_ADDR after the read-out");
+    rd_expect(REG_CAP_ADDR, (memory << 9) + samples, 32'h7FF, "CAP_ADDR after the read-out");
   endtask
 
   // The read-out carries CAP_ADDR across bits 5 to 8 of the sample field.
@@ -1695,6 +1695,7 @@ module dpd_tb;
           shown++;
         end
       end
+      if (shown > 0) note($sformatf("%s: memory %0d, %0d of %0d samples differ", what, memory, shown, samples));
     end
   endtask
 
@@ -2153,12 +2154,40 @@ module dpd_tb;
   endtask
 
   // ==========================================================================
+  // Test: rounding ties in the observation filters
+  // ==========================================================================
+  // The capture is started with the bands idle, so it takes pair 0 as P_t
+  // and its observation memories hold d(D) to d(D + 2W - 1), where the case
+  // puts its ties.
+  task automatic test_ties();
+    power_up(60.0);
+    start_case("ties");
+    cap_words = cfg_word(0, 7) == 0 ? 256 : cfg_word(0, 7);
+    cap_delay = cfg_word(0, 6) & 32'hFFFF;
+
+    group("traffic with a capture from pair 0");
+    wr(REG_CAPTURE_START, 32'h0);
+    seg_start();
+    plan_pairs(0, n_pairs, cycle + 8, PACE_MIXED, PACE_MIXED, 1, -1, -1, -1, seg_enable, OBS_TAIL);
+    wait_outputs(4 * n_pairs);
+    check_outputs("ties", 0, n_pairs, 1'b1, 1'b1);
+    check_flags(4'b0000, "ties");
+    group_end();
+
+    group("decimated streams on rounding ties");
+    wait_capture_done(4'b1111, "ties capture");
+    check_count(REG_CAPTURE_INDEX, 0, 16, "CAPTURE_INDEX of the ties capture");
+    check_memories("ties capture", 0, 0, 4'b1111);
+    group_end();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   // Each test runs in a process of its own, which keeps the compiled
   // processes small.
-  string test_names [10] = '{"workload", "fullrate", "skew", "disabled", "overrun",
-                             "apply", "tables", "capture", "resets", "reset_start"};
+  string test_names [11] = '{"workload", "fullrate", "skew", "disabled", "overrun",
+                             "apply", "tables", "capture", "resets", "reset_start", "ties"};
   int    test_id = -1;
 
   initial begin : main
@@ -2186,5 +2215,6 @@ module dpd_tb;
   initial begin wait (test_id == 7); test_capture();     finish_run(); end
   initial begin wait (test_id == 8); test_resets();      finish_run(); end
   initial begin wait (test_id == 9); test_reset_start(); finish_run(); end
+  initial begin wait (test_id == 10); test_ties();       finish_run(); end
 
 endmodule
