@@ -64,8 +64,14 @@ foreach bterm [lsort -command {apply {{a b} { string compare [$a getName] [$b ge
 }
 puts "port buffers: $port_count"
 
+# The cells are made legal before setup repair, so that repair times the
+# places that they keep. Repaired on global places, setup ended at +13.7 ps,
+# and the legalization after it moved cells up to 19.1 um (the tap reduction's
+# cells left over the bank 1 column), which took the worst path to -209.3 ps.
 estimate_parasitics -placement
 repair_design
+detailed_placement
+estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement -verbose

@@ -144,7 +144,7 @@ proc lower_vt {name} {
 # that it had before.
 set guard      15.0
 set batch_size 2000
-set passes     4
+set passes     2
 set setup_wns  [lindex $before 0]
 set setup_tns  [lindex $before 1]
 set hold_floor [expr {min([lindex $before 3], [lindex $before 4], [lindex $before 5])}]
@@ -157,9 +157,11 @@ proc timing_holds {} {
           [worst_slack -min -scene slow] >= $::hold_floor - 0.01}
 }
 
-# Cells that break the guard go back and are tried again one at a time. A
-# batch that fails the timing check is undone and tried again in quarters,
-# down to single cells.
+# Cells that break the guard go back, and are not tried again. Trying each
+# of them again alone kept 30,068 swaps against 23,357 (standard-cell leakage
+# at TT 0.097 against 0.120 mW, 1.6% of the total with the SRAMs), but took
+# 31 minutes against 6 at 8 threads. A batch that fails the timing check is
+# undone and tried again in quarters, down to single cells.
 proc try_batch {names} {
     # whole batch
     foreach name $names {
@@ -173,15 +175,7 @@ proc try_batch {names} {
         if {[cell_slack $name] < $::guard} { lappend late $name }
     }
     foreach name $late { lower_vt $name }
-    set rejected {}
-    foreach name $late {
-        if {[cell_slack $name] >= $::guard} {
-            raise_vt $name
-            if {[cell_slack $name] >= $::guard} continue
-            lower_vt $name
-        }
-        lappend rejected $name
-    }
+    set rejected $late
 
     if {[timing_holds]} {
         foreach name $rejected { set ::refused($name) 1 }
