@@ -169,6 +169,14 @@ extracted layout, where the others give the router's.
      - 273
      - 0
      - 24,285
+   * - ``placed_bound``
+     - Whole sign-off run
+     - 17.8
+     - 0.0
+     - 14.1
+     - 278
+     - 0
+     - 24,289
 
 The records are ``runs/layout_first_route.rst`` for the first two rows and
 ``runs/signoff_first.rst`` for the third, all at K = 6. The last row is the
@@ -180,3 +188,7 @@ rather than from the extraction, which read the register paths at +16.8 ps.
 The row ``layout_closure`` is the whole sign-off run of
 ``runs/layout_closure.rst``, after leakage recovery and the ECO. The run
 ``layout_pass`` of the same record gave the same figures and SIGNOFF PASS.
+The row ``placed_bound`` (``runs/placed_bound.rst``) is the layout rebuilt
+with the cells legalized before setup repair at placement, which took placed
+setup on ideal clocks from -209.3 to +12.4 ps, and with the faster leakage
+recovery. It also ended SIGNOFF PASS.

@@ -108,9 +108,10 @@ region. The check now allows that gap. The ``faults`` check of the whole
 run failed on it and passed when run again alone on this layout.
 
 The placed slack on ideal clocks is -209.3 ps, in the tap reduction, so the
-5% bound at placement stays open as ``place_slack`` (``runs/rtl_timing.rst``,
-section 3). The testbench does not detect a rounding-tie error in the
-observation filters (``tb/README.rst``, section 6).
+5% bound at placement stayed open as ``place_slack`` (``runs/rtl_timing.rst``,
+section 3) until the placement order was mended (``runs/placed_bound.rst``).
+The testbench did not detect a rounding-tie error in the observation
+filters (``tb/README.rst``, section 6) until the ``ties`` run was added.
 
 5. Whole Run After the Fix
 ==========================

@@ -75,9 +75,21 @@ and their halos gave -145.2 ps on the same netlist, so it was not kept.
 
 The RTL was frozen at K = 4 as it stood, because the routed layout meets
 setup at SS with the flow's repair margin of 15 ps (``runs/layout_closure.rst``).
-The placed bound stays open as ``place_slack`` with its figure, after these
+The placed bound stayed open as ``place_slack`` with its figure, after these
 attempts: the stage split of section 1, the carry-save trials above, and the
 blockage trial.
+
+4. Legalization Ahead of Repair
+===============================
+
+The placed miss came from the order of the placement steps, not from the
+RTL. Setup repair ran on global places and ended at +13.7 ps, and the
+legalization after it moved cells up to 19.1 um, which took the worst path
+to -209.3 ps (``u_taps.common_high_r[1][22]`` to ``partial_r[0][32]``, 360 ps
+of wire delay over 71 um). With the cells made legal before repair, the
+frozen RTL places at +12.4 ps with no failing endpoint, and the 5% bound is
+met with no change to the RTL. The run is recorded in
+``runs/placed_bound.rst``.
 
 These trials also showed that the testbench misses a rounding-tie error in
 the observation filters: an inverted tie condition passed all ten runs. The
