@@ -109,6 +109,28 @@ $(BUILD)/6_final.gds: $(BUILD)/.gds.hash
 	@mkdir -p $(LOGS)
 	@time $(gds_env) klayout -zz -r flow/merge_gds.py 2>&1 | tee $(LOGS)/6_gds.log
 
+# Hand-off views: one session writes the abstract and the SDC of each mode,
+# and one the timing model of each corner.
+VIEW_DIR = $(BUILD)/views
+view_env = $(layout_env) VIEW_DIR=$(VIEW_DIR)
+
+views: $(BUILD)/6_final.gds
+	@mkdir -p $(VIEW_DIR) $(LOGS)
+	@grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEW_DIR)/model_func.sdc
+	@for mode in func shift; do \
+	    $(view_env) VIEW_KIND=abstract VIEW_MODE=$$mode VIEW_CORNER=SS VIEW_SDC=constraints/dpd_$$mode.sdc \
+	        $(call run_layout,flow/views.tcl) > $(LOGS)/views_$$mode.log 2>&1 || { tail -5 $(LOGS)/views_$$mode.log; exit 1; }; \
+	done
+	@for corner in SS TT FF; do \
+	    $(view_env) VIEW_KIND=timing VIEW_MODE=func VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_DIR)/model_func.sdc \
+	        $(call run_layout,flow/views.tcl) > $(LOGS)/views_$$corner.log 2>&1 || { tail -5 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	@cp $(BUILD)/6_final.gds $(VIEW_DIR)/dpd.gds
+	@cp $(BUILD)/6_final.v $(VIEW_DIR)/dpd.v
+	@cp $(BUILD)/6_final.spef $(VIEW_DIR)/dpd.spef
+	@cp $(REPORTS)/5_5_recover_summary.txt $(VIEW_DIR)/dpd_vt_mix.txt
+	@python3 scripts/check_views.py $(VIEW_DIR) $(FINAL_DEF)
+
 # The picture is drawn by OpenROAD from the final DEF, off screen.
 picture: $(BUILD)/6_final.def
 	@mkdir -p doc/images
@@ -145,7 +167,7 @@ FINAL_DEF    = $(BUILD)/6_final.def
 SIGNOFF_JOBS ?= 6
 final_env   = CHECK_DEF=$(FINAL_DEF) SDC_FUNC=$(SDC_FUNC)
 
-signoff: $(BUILD)/6_final.gds
+signoff: views
 	@echo "sign-off of $(DESIGN) on $(BUILD)/6_final.gds"
 	@status=0; \
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
@@ -237,6 +259,7 @@ ci:
 	$(MAKE) route-check
 	$(MAKE) check-floorplan CHECK_DEF=$(FINAL_DEF)
 	$(MAKE) equivalence
+	$(MAKE) views
 	$(MAKE) xcheck
 	$(MAKE) scan-shift
 
@@ -244,4 +267,4 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
-.PHONY: xcheck scan-shift synth floorplan pdn place scan cts grt route recover eco route-check review-layout gds picture signoff clock-report vt-mix early place-slack check-floorplan equivalence ci clean FORCE
+.PHONY: xcheck scan-shift synth floorplan pdn place scan cts grt route recover eco route-check review-layout gds picture signoff clock-report vt-mix early place-slack check-floorplan equivalence ci views clean FORCE

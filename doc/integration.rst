@@ -114,22 +114,31 @@ add. The measured power and drop are given in ``runs/``.
 7 Hand-off Views
 ================
 
-The views below are delivered for integration. The Makefile builds them from
-the signed-off database.
+The views below are delivered for integration. ``make views`` writes them
+from the final database into ``build/dpd/views/`` and checks them against
+the final DEF (``scripts/check_views.py``): the outline and every port of
+the abstract, every signal port and the timing arcs of each Liberty model,
+both clocks in each SDC, and the headers of the other files.
 
-======================================  ==============
-View                                    Status
-======================================  ==============
-GDS                                     not yet built
-LEF                                     not yet built
-Liberty at SS                           not yet built
-Liberty at TT                           not yet built
-Liberty at FF                           not yet built
-Netlist                                 not yet built
-SPEF                                    not yet built
-SDC for both modes                      not yet built
-Vt mix before and after recovery        not yet built
-======================================  ==============
+======================================  =================================================================
+View                                    Contents
+======================================  =================================================================
+``dpd.gds``                             merged GDS with the cell layouts, SRAMs as their LEF abstracts
+``dpd.lef``                             abstract, CLASS BLOCK, 286 pins, every layer in use blocked
+``dpd_ss.lib``                          timing model at SS (0.63 V, 100 C)
+``dpd_tt.lib``                          timing model at TT (0.70 V, 25 C)
+``dpd_ff.lib``                          timing model at FF (0.77 V, 0 C)
+``dpd.v``                               final netlist with scan, taps and fill
+``dpd.spef``                            extraction of the final database, one set of RC rules
+``dpd_func.sdc``, ``dpd_shift.sdc``     constraints of each mode with the port budgets as numbers
+``dpd_vt_mix.txt``                      Vt mix before and after leakage recovery
+======================================  =================================================================
 
-The block's own constraints are in ``constraints/dpd_func.sdc`` and
-``constraints/dpd_shift.sdc``, and the hand-off SDC is written from them.
+Each timing model is written in a session that loads only its own corner,
+because with several corners loaded the fast model takes the slow
+clock-to-output delays. The models come from the func constraints without
+``set_driving_cell``, which the model would otherwise count into every arc
+from the clock port. The written SDC gives each port budget as a delay
+against the clock pin of one of the block's registers (``-reference_pin``),
+so it serves flat timing of the chip with the block's netlist. The SPEF
+holds one extraction, which the sign-off command reads for every corner.

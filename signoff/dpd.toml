@@ -61,6 +61,16 @@ command = "make scan-shift"
 says    = "SCAN FAIL chain 0"
 needs   = ["build/dpd/6_final.v", "build/dpd/reports/5_1_scan_chains.txt"]
 
+[[fault]]
+name    = "view_pin_dropped"
+build   = "python3 tests/faults/drop_view_pin.py build/dpd/views/dpd.lef"
+command = "python3 scripts/check_views.py build/dpd/views build/dpd/6_final.def"
+says    = "FAIL  lef_pins"
+needs   = ["build/dpd/6_final.def", "build/dpd/views/dpd.lef", "build/dpd/views/dpd.gds",
+           "build/dpd/views/dpd.v", "build/dpd/views/dpd.spef", "build/dpd/views/dpd_func.sdc",
+           "build/dpd/views/dpd_shift.sdc", "build/dpd/views/dpd_vt_mix.txt",
+           "build/dpd/views/dpd_ss.lib", "build/dpd/views/dpd_tt.lib", "build/dpd/views/dpd_ff.lib"]
+
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
