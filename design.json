@@ -74,7 +74,8 @@
       "+test=capture",
       "+test=resets",
       "+test=reset_start +verilator+rand+reset+2",
-      "+test=ties"
+      "+test=ties",
+      "+test=tx_ties"
     ]
   },
   "spec": "doc/specification.rst",

@@ -828,10 +828,12 @@ mid-stream and band A is one longer), ``disabled_b`` (BAND_CTRL = 1),
 ``apply`` (the second configuration changes offsets, shift and coefficients
 and swaps the bank), ``capture`` (observation traffic with a small W),
 ``tables`` (random full words for write and read-back), ``reset_start``
-(traffic straight after reset with the reset configuration) and ``ties``
+(traffic straight after reset with the reset configuration), ``ties``
 (observation samples placed on rounding ties of both observation filters,
-with a capture of W = 256). Each is made
-for the default ``NUM_TAPS`` of ``rtl/dpd.sv``.
+with a capture of W = 256) and ``tx_ties`` (band samples placed on rounding
+ties at both rotators and at the squares and products of both IM3 terms,
+with gains and coefficients that leave about half the outputs on a tie).
+Each is made for the default ``NUM_TAPS`` of ``rtl/dpd.sv``.
 
 15.2 Testbench
 --------------
@@ -864,6 +866,8 @@ Run              What it covers
 ``reset_start``  traffic straight after reset from a random start state (``reset_start``)
 ``ties``         exact rounding ties of both signs at the mix products and the decimated outputs of both
                  observation filters, d(3) to d(514) of both bands compared (``ties``)
+``tx_ties``      exact rounding ties of both signs at the interpolators, rotators, IM3 squares and products and
+                 the DAC output, both bands every 4 cycles (``tx_ties``)
 ===============  ===============================================================================================
 
 The workload at 4.5 cycles a band sample gives 4 / (4.5 x 0.709 ns) =

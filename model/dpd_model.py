@@ -132,17 +132,25 @@ def cosv(phase, table=QUARTER):
 # Datapath stages
 # ============================================================================
 
-def interpolate(history, phase):
+def interpolation_sum(history, phase):
     """history = (s(m-3), s(m-2), s(m-1), s(m)), each an (I, Q) pair."""
     coefs = INTERP_COEFS[phase]
     real = sum(c * s[0] for c, s in zip(coefs, history))
     imag = sum(c * s[1] for c, s in zip(coefs, history))
-    return (rnd(real, 7), rnd(imag, 7))
+    return (real, imag)
+
+
+def interpolate(history, phase):
+    return complex_round(interpolation_sum(history, phase), 7)
+
+
+def rotation_product(sample, accumulator):
+    index = (accumulator >> 16) & 255
+    return complex_multiply(sample, (cosv(index), sinv(index)))
 
 
 def rotate(sample, accumulator):
-    index = (accumulator >> 16) & 255
-    return complex_round(complex_multiply(sample, (cosv(index), sinv(index))), 14)
+    return complex_round(rotation_product(sample, accumulator), 14)
 
 
 def derotation_product(sample, accumulator):
@@ -166,13 +174,20 @@ def tap_gain(word, tap):
     return unpack(word >> (32 * tap))
 
 
+def square_product(sample):
+    return complex_multiply(sample, sample)
+
+
 def square(sample):
-    return complex_round(complex_multiply(sample, sample), 15)
+    return complex_round(square_product(sample), 15)
+
+
+def im3_product(square_value, other):
+    return complex_multiply(square_value, (other[0], -other[1]))
 
 
 def im3_term(square_value, other):
-    conjugate = (other[0], -other[1])
-    return complex_round(complex_multiply(square_value, conjugate), 16)
+    return complex_round(im3_product(square_value, other), 16)
 
 
 def output_sample(accumulator):
@@ -303,6 +318,17 @@ class Result:
     obs_mix:     list = field(default_factory=lambda: [[], []])
     obs_sum:     list = field(default_factory=lambda: [[], []])
 
+    # Per composite sample, the values at each transmit rounding point
+    # before rounding: per band the NCO accumulator, interpolator sum and
+    # rotator product (None while the band is disabled), per IM3 term the
+    # square and product, and the output accumulator
+    tx_phase:    list = field(default_factory=lambda: [[], []])
+    tx_sum:      list = field(default_factory=lambda: [[], []])
+    tx_rotation: list = field(default_factory=lambda: [[], []])
+    tx_square:   list = field(default_factory=lambda: [[], []])
+    tx_im3:      list = field(default_factory=lambda: [[], []])
+    tx_acc:      list = field(default_factory=list)
+
     def dec(self, band):
         return self.dec_b if band else self.dec_a
 
@@ -394,11 +420,19 @@ def run(band_a, band_b, obs, tables, applies=(), pairs=None, num_taps=NUM_TAPS_D
             band_out = [zero, zero]
             for b in (0, 1):
                 if not enabled[b]:
+                    result.tx_phase[b].append(None)
+                    result.tx_sum[b].append(None)
+                    result.tx_rotation[b].append(None)
                     continue
-                upsampled = interpolate(history[b], j)
+                total = interpolation_sum(history[b], j)
+                upsampled = complex_round(total, 7)
                 _peak(peaks, "interpolator", *upsampled)
-                band_out[b] = rotate(upsampled, phase[b])
+                product = rotation_product(upsampled, phase[b])
+                band_out[b] = complex_round(product, 14)
                 _peak(peaks, "rotator", *band_out[b])
+                result.tx_phase[b].append(phase[b])
+                result.tx_sum[b].append(total)
+                result.tx_rotation[b].append(product)
                 phase[b] = (phase[b] + config.freq(b)) & PHASE_MASK
             x1, x2 = band_out
             x = (x1[0] + x2[0], x1[1] + x2[1])
@@ -432,17 +466,22 @@ def run(band_a, band_b, obs, tables, applies=(), pairs=None, num_taps=NUM_TAPS_D
                 acc_imag += product[1]
 
             # IM3 terms
-            sq1 = square(x1)
-            sq2 = square(x2)
-            p1 = im3_term(sq1, x2)
-            p2 = im3_term(sq2, x1)
-            _peak(peaks, "square", *sq1, *sq2)
-            _peak(peaks, "im3", *p1, *p2)
-            for coef, term in ((config.coef1, p1), (config.coef2, p2)):
+            terms = []
+            for t, (own, other) in enumerate(((x1, x2), (x2, x1))):
+                squared = square_product(own)
+                sq = complex_round(squared, 15)
+                product = im3_product(sq, other)
+                _peak(peaks, "square", *sq)
+                terms.append(complex_round(product, 16))
+                result.tx_square[t].append(squared)
+                result.tx_im3[t].append(product)
+            _peak(peaks, "im3", *terms[0], *terms[1])
+            for coef, term in zip((config.coef1, config.coef2), terms):
                 product = complex_multiply(unpack(coef), term)
                 acc_real += product[0]
                 acc_imag += product[1]
             _peak(peaks, "accumulator", acc_real, acc_imag)
+            result.tx_acc.append((acc_real, acc_imag))
 
             result.dac.append(pack(output_sample((acc_real, acc_imag))))
         pair += 1

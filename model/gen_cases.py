@@ -353,6 +353,203 @@ def tie_summary(result, first, count):
 
 
 # ============================================================================
+# Rounding ties in the transmit path
+# ============================================================================
+
+INTERP_SHIFT    = 7
+ROTATE_SHIFT    = 14
+SQUARE_SHIFT    = 15
+PRODUCT_SHIFT   = 16
+OUTPUT_SHIFT    = 14
+PRODUCT_MODULUS = 1 << PRODUCT_SHIFT
+
+# Parts of the square and product of one IM3 term put on a tie at
+# successive turns, 0 for the real and 1 for the imaginary part
+TERM_PARTS = ((0, 0), (1, 1), (0, 1), (1, 0))
+
+
+def is_tie(value, shift):
+    return value % (1 << shift) == 1 << (shift - 1)
+
+
+def in_range(sample, amplitude):
+    return all(-amplitude <= value < amplitude for value in sample)
+
+
+def rotation_preimage(target, accumulator, amplitude):
+    """A band sample whose rotation at `accumulator` is exactly `target`, or
+    None. The rotation is nearly an isometry, so only the neighbours of the
+    rounded inverse are tried."""
+    index = (accumulator >> 16) & 255
+    cosine, sine = model.cosv(index), model.sinv(index)
+    norm = cosine * cosine + sine * sine
+    real = round((target[0] * cosine + target[1] * sine) * 16384 / norm)
+    imag = round((target[1] * cosine - target[0] * sine) * 16384 / norm)
+    for step_real in (0, -1, 1):
+        for step_imag in (0, -1, 1):
+            sample = (real + step_real, imag + step_imag)
+            if in_range(sample, amplitude) and model.rotate(sample, accumulator) == target:
+                return sample
+    return None
+
+
+def rotator_tie_sample(rng, accumulator, part, signs, amplitude):
+    """Rotation by NCO index p equals the derotation by -p, so the solver of
+    the observation mix serves the rotators as well."""
+    index = (accumulator >> 16) & 255
+    sample = mix_tie_sample(rng, ((-index) & 255) << 16, part, signs, amplitude)
+    if sample is None:
+        return None
+    product = model.rotation_product(sample, accumulator)
+    parts = (0, 1) if part is None else (part,)
+    return sample if all(is_tie(product[p], ROTATE_SHIFT) for p in parts) else None
+
+
+def square_tie_target(rng, part, sign, limit):
+    """A rotated band sample whose square ties in `part` with the wanted
+    sign. The real part xI^2 - xQ^2 ties when one component is an odd
+    multiple of 128 and the other a multiple of 256, the imaginary part
+    2 xI xQ when the powers of two in the two components multiply to 2^13.
+    The limit must be 8192."""
+    if part == 0:
+        odd = 128 * (2 * rng.below(limit // 256) + 1)
+        even = 256 * rng.below(limit // 256)
+        large, small = (odd, even) if odd > even else (even, odd)
+        real = large * (2 * rng.below(2) - 1)
+        imag = small * (2 * rng.below(2) - 1)
+        return (real, imag) if sign > 0 else (imag, real)
+    low = rng.span(1, 12)
+    real = (1 << low) * (2 * rng.below(limit >> (low + 1)) + 1)
+    imag = (1 << (13 - low)) * (2 * rng.below(limit >> (14 - low)) + 1)
+    real *= 2 * rng.below(2) - 1
+    return (real, imag if real * sign > 0 else -imag)
+
+
+def product_tie_target(rng, square_value, part, sign, limit):
+    """A rotated sample of the other band for which `part` of the IM3
+    product ties with the wanted sign, or None."""
+    real, imag = square_value
+    factors = (real, imag) if part == 0 else (imag, -real)
+    free = rng.below(2)
+    value = rng.span(-limit, limit - 1)
+    target = (PRODUCT_MODULUS // 2 - factors[free] * value) % PRODUCT_MODULUS
+    residues = congruence(factors[1 - free] % PRODUCT_MODULUS, target, PRODUCT_MODULUS)
+    lifted = [r + PRODUCT_MODULUS * k for r in residues for k in (-1, 0)
+              if -limit <= r + PRODUCT_MODULUS * k < limit]
+    if not lifted:
+        return None
+    other = lifted[rng.below(len(lifted))]
+    sample = (value, other) if free == 0 else (other, value)
+    product = model.im3_product(square_value, sample)[part]
+    return sample if product * sign > 0 else None
+
+
+def term_tie_samples(rng, term, phases, index, parts, signs, amplitude):
+    """Band samples at composite sample `index` that put the square of IM3
+    term `term` on a tie in parts[0] and its product on a tie in parts[1].
+    Where a few draws find one, the product also changes when the square
+    rounds its tie toward zero, so that a fault at the square reaches the
+    output."""
+    own, other = term, 1 - term
+    fallback = None
+    for _ in range(64):
+        own_target = square_tie_target(rng, parts[0], signs[0], amplitude)
+        own_sample = rotation_preimage(own_target, phases[own][index], amplitude)
+        if own_sample is None:
+            continue
+        squared = model.square(own_target)
+        weakened = tuple(rnd_toward_zero(v, SQUARE_SHIFT) for v in model.square_product(own_target))
+        for _ in range(64):
+            other_target = product_tie_target(rng, squared, parts[1], signs[1], amplitude)
+            if other_target is None:
+                continue
+            other_sample = rotation_preimage(other_target, phases[other][index], amplitude)
+            if other_sample is None:
+                continue
+            samples = [None, None]
+            samples[own] = own_sample
+            samples[other] = other_sample
+            if model.im3_term(weakened, other_target) != model.im3_term(squared, other_target):
+                return samples
+            fallback = fallback or samples
+    return fallback
+
+
+def tie_bands(rng, phases, pairs, amplitude):
+    """Band samples s(k) of both bands. s(k) passes the interpolator
+    unchanged at phase 0 of pair k + 2, where it is placed by turns on a tie
+    at both rotators, at the square and product of IM3 term 1, and at those
+    of term 2. The other three phases and the output are left to chance."""
+    bands = ([], [])
+    for k in range(pairs):
+        index = 4 * (k + 2)
+        turn = k // 3
+        samples = [None, None]
+        if index < len(phases[0]):
+            if k % 3 == 0:
+                for band in (0, 1):
+                    part = (None, 0, 1)[(turn + band) % 3]
+                    signs = MIX_SIGNS[(turn // 3 + band) % 4]
+                    samples[band] = rotator_tie_sample(rng, phases[band][index], part, signs,
+                                                       amplitude)
+            else:
+                parts = TERM_PARTS[turn % 4]
+                signs = MIX_SIGNS[turn // 4 % 4]
+                samples = term_tie_samples(rng, k % 3 - 1, phases, index, parts, signs,
+                                           amplitude) or samples
+        for band in (0, 1):
+            sample = samples[band]
+            if sample is None:
+                sample = (rng.span(-amplitude, amplitude - 1), rng.span(-amplitude, amplitude - 1))
+            bands[band].append(model.pack(sample))
+    return bands
+
+
+def unit_gain_tables(rng, num_taps):
+    """Tap 0 of lag 0 at 1.0 and tap 1 of lag 1 at 0.5j or -0.5j by address
+    parity, the other taps below K at zero."""
+    tables = model.Tables()
+    for lag in range(model.LAGS):
+        for addr in range(model.TABLE_DEPTH):
+            taps = [0] * model.TAP_SLOTS
+            if lag == 0:
+                taps[0] = complex_word(16384, 0)
+            if lag == 1:
+                taps[1] = complex_word(0, 8192 if addr % 2 else -8192)
+            for tap in range(num_taps, model.TAP_SLOTS):
+                taps[tap] = rng.bits(32)
+            tables.set(lag, 0, addr, model.table_word_from_taps(taps))
+    return tables
+
+
+TX_POINTS = (
+    ("interpolator A", INTERP_SHIFT,  lambda result: result.tx_sum[0]),
+    ("interpolator B", INTERP_SHIFT,  lambda result: result.tx_sum[1]),
+    ("rotator A",      ROTATE_SHIFT,  lambda result: result.tx_rotation[0]),
+    ("rotator B",      ROTATE_SHIFT,  lambda result: result.tx_rotation[1]),
+    ("square 1",       SQUARE_SHIFT,  lambda result: result.tx_square[0]),
+    ("square 2",       SQUARE_SHIFT,  lambda result: result.tx_square[1]),
+    ("product 1",      PRODUCT_SHIFT, lambda result: result.tx_im3[0]),
+    ("product 2",      PRODUCT_SHIFT, lambda result: result.tx_im3[1]),
+    ("output",         OUTPUT_SHIFT,  lambda result: result.tx_acc),
+)
+
+
+def tx_tie_summary(result):
+    """Ties of each sign at every rounding point of the transmit path, over
+    the whole DAC stream."""
+    lines = ["rounding ties in the transmit path over all %d DAC samples" % len(result.tx_acc),
+             "%-15s %5s %9s %9s" % ("point", "shift", "positive", "negative")]
+    counts = []
+    for name, shift, pick in TX_POINTS:
+        ties = [v for value in pick(result) if value is not None for v in value if is_tie(v, shift)]
+        tally = [sum(v > 0 for v in ties), sum(v < 0 for v in ties)]
+        counts += tally
+        lines.append("%-15s %5d %9d %9d" % (name, shift, *tally))
+    return lines, counts
+
+
+# ============================================================================
 # Case description
 # ============================================================================
 
@@ -370,7 +567,7 @@ class Case:
     pair_low:   int = 0
     candidates: int = 1
     applied:    bool = True
-    ties:       tuple = None
+    summary:    object = None
     notes:      list = field(default_factory=list)
 
     def applies(self, candidate):
@@ -562,7 +759,7 @@ def case_ties(num_taps):
                 random_samples(rng, pairs, 16384), random_samples(rng, pairs, 16384),
                 tie_obs(rng, probe.obs_phase, length, 24576),
                 predistortion_tables(rng, num_taps, (0,)))
-    case.ties = (first.obs_delay, 2 * 256)
+    case.summary = lambda result: tie_summary(result, first.obs_delay, 2 * 256)
     case.notes.append("obs samples 4m, 4m+1 and 4m+2 put both mix parts, then I, then Q of one"
                       " filter on a rounding tie, the filters taking turns")
     case.notes.append("obs sample 4m+3 puts two parts of the decimator sums of d(m) on a tie")
@@ -571,8 +768,35 @@ def case_ties(num_taps):
     return case
 
 
+def case_tx_ties(num_taps):
+    rng = Random(0x7E57_71E5)
+    pairs = 1024
+
+    # Gains and IM3 coefficients are multiples of 2^13, which leaves the low
+    # 13 bits of the output sum at zero and about half the outputs on a tie.
+    # A change of one in x, p1 or p2 then always reaches the output.
+    first = model.Config(band_ctrl=3, freq_a=0x0B5A1D, freq_b=0xF36C43, env_shift=22,
+                         coef1=complex_word(16384, 8192), coef2=complex_word(8192, -16384),
+                         obs_delay=3, cap_words=8)
+    length = obs_length(pairs, first)
+    applies = [model.Apply(0, first)]
+
+    # the NCO phases do not depend on the band data
+    probe = model.run([0] * pairs, [0] * pairs, [0] * length, model.Tables(), applies,
+                      pairs=pairs, num_taps=num_taps)
+    band_a, band_b = tie_bands(rng, probe.tx_phase, pairs, 8192)
+    case = Case("tx_ties", pairs, first, band_a, band_b,
+                random_samples(rng, length, 16384), unit_gain_tables(rng, num_taps))
+    case.summary = tx_tie_summary
+    case.notes.append("band samples s(m - 2) put phase 0 of pair m on rounding ties, by turns at"
+                      " both rotators, at the square and product of IM3 term 1, and of term 2")
+    case.notes.append("tap 0 of lag 0 is 1.0 and tap 1 of lag 1 is 0.5j or -0.5j by address parity,"
+                      " IM3_COEF1 = 1 + 0.5j and IM3_COEF2 = 0.5 - 1j")
+    return case
+
+
 CASES = (case_basic, case_fullscale, case_saturate, case_lost_b, case_disabled_b,
-         case_apply, case_capture, case_tables, case_reset_start, case_ties)
+         case_apply, case_capture, case_tables, case_reset_start, case_ties, case_tx_ties)
 
 
 # ============================================================================
@@ -633,8 +857,8 @@ def build(case, num_taps, folder):
                      " so its obs offsets load at obs sample %d" % (4 * case.first.obs_delay))
     notes.append("envelope addresses: " + address_summary(results))
     notes.append(saturation_summary(results))
-    if case.ties is not None:
-        lines, counts = tie_summary(results[0], *case.ties)
+    if case.summary is not None:
+        lines, counts = case.summary(results[0])
         for line in lines:
             print("gen_cases: %s: %s" % (case.name, line))
         if min(counts) == 0:

@@ -22,7 +22,7 @@ SOURCES := $(CELLS) $(MEMORY) $(RTL) $(BENCH)
 # ----------------------------------------------------------------------------
 # Runs, as listed for sign-off
 # ----------------------------------------------------------------------------
-RUNS := workload fullrate skew disabled overrun apply tables capture resets reset_start ties
+RUNS := workload fullrate skew disabled overrun apply tables capture resets reset_start ties tx_ties
 
 args_reset_start := +verilator+rand+reset+2
 run_args = +test=$(1) $(args_$(1)) +period_ns=$(PERIOD)

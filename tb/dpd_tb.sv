@@ -2182,12 +2182,26 @@ module dpd_tb;
   endtask
 
   // ==========================================================================
+  // Test: rounding ties in the transmit path
+  // ==========================================================================
+  task automatic test_tx_ties();
+    power_up(60.0);
+    start_case("tx_ties");
+
+    group("transmit ties at full rate");
+    run_stream("tx_ties", n_pairs, PACE_4, PACE_4, 1, -1, -1, -1, 1'b1);
+    check_count(REG_PAIR_COUNT, n_pairs, 16, "PAIR_COUNT");
+    check_flags(4'b0000, "tx_ties");
+    group_end();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   // Each test runs in a process of its own, which keeps the compiled
   // processes small.
-  string test_names [11] = '{"workload", "fullrate", "skew", "disabled", "overrun",
-                             "apply", "tables", "capture", "resets", "reset_start", "ties"};
+  string test_names [12] = '{"workload", "fullrate", "skew", "disabled", "overrun", "apply",
+                             "tables", "capture", "resets", "reset_start", "ties", "tx_ties"};
   int    test_id = -1;
 
   initial begin : main
@@ -2216,5 +2230,6 @@ module dpd_tb;
   initial begin wait (test_id == 8); test_resets();      finish_run(); end
   initial begin wait (test_id == 9); test_reset_start(); finish_run(); end
   initial begin wait (test_id == 10); test_ties();       finish_run(); end
+  initial begin wait (test_id == 11); test_tx_ties();    finish_run(); end
 
 endmodule
