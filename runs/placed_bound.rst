@@ -122,6 +122,10 @@ and RVT 64.7% of 85,423 cells.
 The sign-off command's DRC deck ran on 80 of the die's 396 windows, as it
 does by default, and the timing paths into the SRAMs are estimates from
 their typical-only views. The testbench files were being extended in the
-working tree while this run went on. Its bench, coverage and mutants checks
-passed on eleven runs, and the checks of the testbench were run again on the
-tree that holds the twelfth run (``tb/README.rst``).
+working tree while this run went on, and its bench, coverage and mutants
+checks passed on eleven runs. The lock, design, bench (16 items), coverage
+and mutants checks then passed again on the tree of the commit titled "Add
+the tx_ties run: rounding ties at every transmit rounding point", which
+holds all twelve runs. The layout of that tree is the same, since synthesis
+gives the same netlist. The faults check with the views fault
+``view_pin_dropped`` passed in a run of its own (3 of 3 items).

@@ -313,9 +313,9 @@ foreach clock {clk pclk} {
     }
     set need [expr {int(ceil($flops / 600.0))}]
     incr chains $need
-    lappend detail "$clock $flops flops in $need chains"
+    lappend detail "$clock $flops flops need $need"
 }
-rule scan_chains [expr {$chains <= 32}] "[join $detail {, }]; $chains of 32 chains"
+rule scan_chains [expr {$chains <= 32}] "[join $detail {, }]; $chains chains needed, 32 allowed"
 
 puts [expr {$failures ? "FLOORPLAN CHECK FAIL ($failures rules)" : "FLOORPLAN CHECK PASS"}]
 exit [expr {$failures ? 1 : 0}]
