@@ -760,9 +760,9 @@ drops of the levels add.
 -----------
 
 Synthesis and timing closure may use SLVT, LVT and RVT cells. After routing
-and closure, a recovery stage moves each cell to the highest threshold that
-its slack at every corner allows, without moving it, and the GDS is then
-streamed again. After recovery at most 28% of the placed standard cells may
+and closure, a recovery stage raises the threshold of cells, by up to two
+steps, where their slack at every corner allows it, without moving them,
+and the GDS is then streamed again. After recovery at most 28% of the placed standard cells may
 be SLVT and at least 35% must be RVT, counted without fill, tap and decap
 cells, with timing met at every corner. LVT is not limited. The mix before
 and after recovery is given in ``runs/``.
