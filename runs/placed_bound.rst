@@ -129,3 +129,22 @@ the tx_ties run: rounding ties at every transmit rounding point", which
 holds all twelve runs. The layout of that tree is the same, since synthesis
 gives the same netlist. The faults check with the views fault
 ``view_pin_dropped`` passed in a run of its own (3 of 3 items).
+
+6. Whole Run on the Landed Tree
+===============================
+
+The whole run ``placed_pass`` (``make signoff``, which builds the views and
+then runs ``signoff run signoff/dpd.toml -j 6`` and the project's checks)
+judged the tree of the commit titled "Give the measured CI time, 15 minutes
+on a clean clone, and the recovery's two steps in the specification", with
+all twelve testbench runs and the views fault. The layout was the same as
+above, and the record check compared its figures with ``runs/signoff.csv``.
+The project's checks that the target runs after it passed too.
+
+::
+
+    PASS  bench        16 of 16 items passed, 321 s
+    PASS  mutants      2 of 2 items passed, 1399 s
+    PASS  faults       3 of 3 items passed, 62 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dpd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
