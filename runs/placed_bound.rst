@@ -16,17 +16,14 @@ Placement ran timing-driven global placement, then ``repair_design`` and
 ``repair_timing -setup`` on the global places, then one legalization. Setup
 repair ended at +13.7 ps, and the legalization after it moved cells by up to
 19.1 um, which left placed setup at SS on ideal clocks at -209.3 ps (TNS
--0.90 ns, 9 endpoints). The laypnr failing-path report of that placement
-gives the worst path as below.
+-0.90 ns, 9 endpoints). The placer's failing-path report of that placement
+(its excerpt is kept with the tool files, in ``tools/logs/``) splits the
+worst path, which starts at ``u_taps.partial_r[0][32]``, into 276.0 ps of
+logic, 113.1 ps of buffers and 359.5 ps of wire, against 23.5 ps for the
+best wire between the same pins. Its ends are 70.7 um apart and joined by
+168.2 um of wire.
 
-::
-
-    u_taps.partial_r[0][32]   slack -209.3   logic 276.0   buffer 113.1
-                              wire 359.5     best wire 23.5
-                              distance 70.72 um   length 168.20 um   detour 2.378
-
-Of about 840 ps of path, 360 ps were wire, against 24 ps for the best
-routes between the same pins, over 71 um. The path runs through four FAx1
+The path runs through four FAx1
 levels of the tap reduction, whose cells global placement had left over the
 bank 1 column, and the legalization pushed them apart to both sides of it.
 This is the "-48.9 ps at the end of repair, -103.0 ps after legalization"
