@@ -86,3 +86,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_composite_msps"
 min    = 1228.8
+
+# Outline fixed at RTL freeze: die 212.868 x 177.390 um (1.2:1), sized for
+# 63% starting utilization over the core less the keep-out.
+[[goal]]
+figure = "die_area_um2"
+max    = 37761
