@@ -279,9 +279,9 @@ while {[llength $level]} {
             if {![$iterm isInputSignal]} continue
             set inst   [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|HB|INV)} $master]} {
+            if {[regexp {^(BUF|HB|INV|CKINV|CKBUF)} $master]} {
                 lappend repeaters $inst
-                set flip [expr {[regexp {^INV} $master] ? !$parity : $parity}]
+                set flip [expr {[regexp {^(CK)?INV} $master] ? !$parity : $parity}]
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [list [$output getNet] $flip] }
                 }
