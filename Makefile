@@ -19,7 +19,7 @@ SDC_FUNC   = constraints/dpd_func.sdc
 SDC_SHIFT  = constraints/dpd_shift.sdc
 SDC_FLOW   = constraints/dpd_flow.sdc
 SIGNOFF    = signoff run signoff/$(DESIGN).toml
-LAYOUT_TCL = flow/settings.tcl flow/regions.tcl
+LAYOUT_TCL = flow/settings.tcl flow/regions.tcl flow/adjustment.tcl
 TIMING_TCL = flow/rc.tcl flow/corners.tcl flow/report_timing.tcl
 
 # ----------------------------------------------------------------------------
@@ -196,12 +196,17 @@ route-check: $(FINAL_DEF)
 	    if [ "$$unmatched" -gt 0 ]; then echo "FAIL sdc_names_$$mode        $$unmatched names match nothing" >> $$report; \
 	    else echo "PASS sdc_names_$$mode        every name matches" >> $$report; fi; \
 	done
-	@cat $(REPORTS)/6_final_checks_func.txt $(REPORTS)/6_final_checks_shift.txt
+	@python3 scripts/check_overflow.py $(REPORTS)/5_3_grt_overflow.txt > $(REPORTS)/6_final_checks_grt.txt || true
+	@cat $(REPORTS)/6_final_checks_func.txt $(REPORTS)/6_final_checks_shift.txt $(REPORTS)/6_final_checks_grt.txt
 	@status=0; \
 	for key in $$(grep -h '^FAIL' $(REPORTS)/6_final_checks_*.txt | awk '{print $$2}' | sort -u); do \
 	    if grep -Eq "^$$key[[:space:]]" signoff/pending; then echo "open item $$key: listed in signoff/pending"; \
 	    else echo "route check: $$key fails and is not listed"; status=1; fi; \
 	done; exit $$status
+
+# Overflow at the end of global routing, before detailed routing.
+grt-check:
+	@$(call unless_pending,grt_overflow,python3 scripts/check_overflow.py $(REPORTS)/5_3_grt_overflow.txt)
 
 # Routed figures of the review's layout findings: hold and setup at every
 # SRAM input and the slack of the output stage beyond bank 1.
@@ -217,7 +222,7 @@ clock-report: $(FINAL_DEF)
 	    grep -v '^\[' | tee $(REPORTS)/6_final_clocks.txt
 
 vt-mix: $(FINAL_DEF)
-	@python3 scripts/vt_mix.py $(FINAL_DEF) | tee $(REPORTS)/6_final_vt_mix.txt
+	@$(call unless_pending,vt_mix,python3 scripts/vt_mix.py $(FINAL_DEF) --check | tee $(REPORTS)/6_final_vt_mix.txt)
 
 equivalence: $(FINAL_DEF)
 	@echo "equivalence of $(BUILD)/6_final.v with the RTL"
@@ -257,6 +262,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) eco
 	$(MAKE) route-check
+	$(MAKE) vt-mix
 	$(MAKE) check-floorplan CHECK_DEF=$(FINAL_DEF)
 	$(MAKE) equivalence
 	$(MAKE) views
@@ -267,4 +273,4 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
-.PHONY: xcheck scan-shift synth floorplan pdn place scan cts grt route recover eco route-check review-layout gds picture signoff clock-report vt-mix early place-slack check-floorplan equivalence ci views clean FORCE
+.PHONY: xcheck scan-shift synth floorplan pdn place scan cts grt route recover eco route-check grt-check review-layout gds picture signoff clock-report vt-mix early place-slack check-floorplan equivalence ci views clean FORCE

@@ -2,6 +2,7 @@
 # grt.tcl : global route, repair on routed estimates, congestion
 # ============================================================================
 source flow/settings.tcl
+source flow/adjustment.tcl
 source flow/regions.tcl
 source flow/corners.tcl
 source flow/report_timing.tcl
@@ -23,8 +24,13 @@ set reports $::env(REPORTS)
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-global_route -congestion_report_file $reports/5_3_grt_congestion.rpt -allow_congestion -verbose
+puts "routing adjustments (layer, adjustment, strap share): [set_routing_adjustments $routing_adjustment $strap_layers $pin_layers]"
+
+# Overflow does not stop the stage, so that the route check can report its
+# figure and fail on it unless signoff/pending lists it (grt_overflow).
+set congestion_report $reports/5_3_grt_congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_report_file $congestion_report -allow_congestion -verbose
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -41,7 +47,8 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_3_grt_congestion.rpt
+file delete -force $congestion_report
+global_route -end_incremental -congestion_report_file $congestion_report
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -57,5 +64,8 @@ write_guides $::env(OUT_DIR)/5_3_grt.guide
 
 set core [$block getCoreArea]
 set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {double($value) / $dbu} }]
-report_region_congestion $::env(OUT_DIR)/5_3_grt.guide $reports/5_3_grt_congestion.rpt \
+report_region_congestion $::env(OUT_DIR)/5_3_grt.guide $congestion_report \
     [plan_regions $core_box] $reports/5_3_grt_regions.txt
+
+# The router writes its congestion report only where gcell edges overflow.
+report_overflow $congestion_report $reports/5_3_grt_overflow.txt

@@ -2,6 +2,7 @@
 # place.tcl : timing-driven global and detailed placement
 # ============================================================================
 source flow/settings.tcl
+source flow/adjustment.tcl
 source flow/regions.tcl
 source flow/report_regions.tcl
 
@@ -21,7 +22,29 @@ file mkdir $reports
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+# Global placement holds the east region to the units that the plan puts
+# there, the output stage and observation filter B, so that the tap and IM3
+# datapaths stay west of bank 1. The fence is dropped before repair, so that
+# new buffers and legalization are free.
+set core [$block getCoreArea]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {double($value) / $dbu} }]
+set plan [plan_regions $core_box]
+set fence [odb::dbRegion_create $block east_units]
+$fence setRegionType EXCLUSIVE
+lassign [lmap value [dict get $plan east] { expr {round($value * $dbu)} }] x0 y0 x1 y1
+odb::dbBox_create $fence $x0 $y0 $x1 $y1
+set fence_group [odb::dbGroup_create $fence east_units]
+set fenced 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(u_output|u_obs_filter_b)\.} [$inst getName]]} { $fence_group addInst $inst; incr fenced }
+}
+puts "east fence: $fenced cells"
+
 global_placement -timing_driven -density $place_density
+
+foreach inst [$fence_group getInsts] { $fence_group removeInst $inst }
+odb::dbGroup_destroy $fence_group
+odb::dbRegion_destroy $fence
 
 # ----------------------------------------------------------------------------
 # Port buffers
@@ -107,5 +130,5 @@ write_verilog $::env(OUT_DIR)/4_place.v
 # Congestion estimate
 # ----------------------------------------------------------------------------
 # A global route after the database is written, for its overflow alone.
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+puts "routing adjustments (layer, adjustment, strap share): [set_routing_adjustments $routing_adjustment $strap_layers $pin_layers]"
 global_route -allow_congestion -congestion_report_file $reports/4_place_congestion.rpt

@@ -63,3 +63,25 @@ proc report_region_congestion {guide_file congestion_file regions out} {
     close $file
     puts [read [set handle [open $out]]][close $handle]
 }
+
+# Writes the number of overflowing gcell edges and the tracks that they lack,
+# from the final congestion report; no report means no overflow.
+proc report_overflow {congestion_file out} {
+    set edges  0
+    set tracks 0
+    if {[file exists $congestion_file]} {
+        set report [open $congestion_file]
+        while {[gets $report line] >= 0} {
+            if {[regexp {congestion:(\d+)} $line -> lacking]} {
+                incr edges
+                incr tracks $lacking
+            }
+        }
+        close $report
+    }
+    set file [open $out w]
+    puts $file "overflow_edges  $edges"
+    puts $file "overflow_tracks $tracks"
+    close $file
+    puts "global route overflow: $edges gcell edges, $tracks tracks"
+}

@@ -70,6 +70,10 @@ set m9_pitch           21.6
 set signal_layers      M2-M7
 set clock_layers       M4-M7
 set routing_adjustment 0.25
+# Layers that carry power straps, whose adjustment counts the straps' tracks,
+# and layers that carry the ways into pins, which keep the whole share.
+set strap_layers       {M5 M6 M7}
+set pin_layers         {M2 M3 M4}
 
 # ----------------------------------------------------------------------------
 # Placement

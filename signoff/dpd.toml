@@ -71,6 +71,20 @@ needs   = ["build/dpd/6_final.def", "build/dpd/views/dpd.lef", "build/dpd/views/
            "build/dpd/views/dpd_shift.sdc", "build/dpd/views/dpd_vt_mix.txt",
            "build/dpd/views/dpd_ss.lib", "build/dpd/views/dpd_tt.lib", "build/dpd/views/dpd_ff.lib"]
 
+[[fault]]
+name    = "grt_overflow_added"
+build   = "python3 tests/faults/add_overflow.py build/dpd/reports/5_3_grt_overflow.txt"
+command = "make grt-check"
+says    = "FAIL grt_overflow"
+needs   = ["build/dpd/reports/5_3_grt_overflow.txt"]
+
+[[fault]]
+name    = "vt_mix_low"
+build   = "python3 tests/faults/lower_vt.py build/dpd/6_final.def"
+command = "python3 scripts/vt_mix.py build/dpd/6_final.def --check"
+says    = "FAIL  SLVT"
+needs   = ["build/dpd/6_final.def"]
+
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
