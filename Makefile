@@ -196,7 +196,7 @@ route-check: $(FINAL_DEF)
 	    if [ "$$unmatched" -gt 0 ]; then echo "FAIL sdc_names_$$mode        $$unmatched names match nothing" >> $$report; \
 	    else echo "PASS sdc_names_$$mode        every name matches" >> $$report; fi; \
 	done
-	@python3 scripts/check_overflow.py $(REPORTS)/5_3_grt_overflow.txt > $(REPORTS)/6_final_checks_grt.txt || true
+	@python3 scripts/check_overflow.py --pending signoff/pending $(REPORTS)/5_3_grt_overflow.txt > $(REPORTS)/6_final_checks_grt.txt || true
 	@cat $(REPORTS)/6_final_checks_func.txt $(REPORTS)/6_final_checks_shift.txt $(REPORTS)/6_final_checks_grt.txt
 	@status=0; \
 	for key in $$(grep -h '^FAIL' $(REPORTS)/6_final_checks_*.txt | awk '{print $$2}' | sort -u); do \
@@ -204,9 +204,10 @@ route-check: $(FINAL_DEF)
 	    else echo "route check: $$key fails and is not listed"; status=1; fi; \
 	done; exit $$status
 
-# Overflow at the end of global routing, before detailed routing.
+# Overflow at the end of global routing, before detailed routing. It passes
+# only up to the edges that a pending row grt_overflow allows.
 grt-check:
-	@$(call unless_pending,grt_overflow,python3 scripts/check_overflow.py $(REPORTS)/5_3_grt_overflow.txt)
+	@python3 scripts/check_overflow.py --pending signoff/pending $(REPORTS)/5_3_grt_overflow.txt
 
 # Routed figures of the review's layout findings: hold and setup at every
 # SRAM input and the slack of the output stage beyond bank 1.

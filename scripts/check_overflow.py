@@ -6,11 +6,29 @@ import re
 import sys
 
 
+def listed_edges(pending_path):
+    """Edges that the pending row grt_overflow allows, or None without a row."""
+    try:
+        lines = open(pending_path).read().split('\n')
+    except OSError:
+        return None
+    for line in lines:
+        if re.match(r'grt_overflow\s', line):
+            found = re.search(r'(\d+) gcell edges', line)
+            return int(found.group(1)) if found else 0
+    return None
+
+
 def main():
-    if len(sys.argv) != 2:
-        print('usage: check_overflow.py OVERFLOW_SUMMARY')
+    arguments = sys.argv[1:]
+    pending_path = None
+    if len(arguments) == 3 and arguments[0] == '--pending':
+        pending_path = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) != 1:
+        print('usage: check_overflow.py [--pending PENDING] OVERFLOW_SUMMARY')
         return 1
-    path = sys.argv[1]
+    path = arguments[0]
     try:
         lines = open(path).read().split('\n')
     except OSError:
@@ -32,7 +50,12 @@ def main():
 
     edges, tracks = figures['overflow_edges'], figures['overflow_tracks']
     if edges or tracks:
-        print(f'FAIL grt_overflow        {edges} gcell edges over the adjusted capacity by {tracks} tracks')
+        allowed = listed_edges(pending_path) if pending_path else None
+        text = f'{edges} gcell edges over the adjusted capacity by {tracks} tracks'
+        if allowed is not None and edges <= allowed:
+            print(f'OPEN grt_overflow        {text}, listed in signoff/pending with {allowed}')
+            return 0
+        print(f'FAIL grt_overflow        {text}')
         return 1
     print('PASS grt_overflow        no gcell edge over the adjusted capacity')
     return 0
