@@ -129,7 +129,17 @@ views: $(BUILD)/6_final.gds
 	@cp $(BUILD)/6_final.v $(VIEW_DIR)/dpd.v
 	@cp $(BUILD)/6_final.spef $(VIEW_DIR)/dpd.spef
 	@cp $(REPORTS)/5_5_recover_summary.txt $(VIEW_DIR)/dpd_vt_mix.txt
+	@python3 scripts/mark_views.py $(addprefix $(VIEW_DIR)/,$(TEXT_VIEWS))
 	@python3 scripts/check_views.py $(VIEW_DIR) $(FINAL_DEF)
+
+# The text views that chip integration reads stand committed in views/, and
+# every whole sign-off run proves them equal to a rebuild ([[rebuilt]]).
+TEXT_VIEWS = dpd.lef dpd_ss.lib dpd_tt.lib dpd_ff.lib dpd_func.sdc dpd_shift.sdc dpd_vt_mix.txt
+
+views-commit: views
+	@mkdir -p views
+	@cp $(addprefix $(VIEW_DIR)/,$(TEXT_VIEWS)) views/
+	@echo "copied $(TEXT_VIEWS) to views/"
 
 # The picture is drawn by OpenROAD from the final DEF, off screen.
 picture: $(BUILD)/6_final.def
@@ -170,7 +180,7 @@ final_env   = CHECK_DEF=$(FINAL_DEF) SDC_FUNC=$(SDC_FUNC)
 signoff: views
 	@echo "sign-off of $(DESIGN) on $(BUILD)/6_final.gds"
 	@status=0; \
-	$(SIGNOFF) -j $(SIGNOFF_JOBS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory route-check || status=1; \
 	$(MAKE) --no-print-directory review-layout || status=1; \
@@ -179,6 +189,11 @@ signoff: views
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory vt-mix || status=1; \
 	exit $$status
+
+# The release: the same run under the release bars, with nothing open, and
+# its figures recorded in runs/signoff.csv.
+release:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
 
 # The routed database in each sign-off mode: constraints, slack, supply pins,
 # unrouted nets and router violations. A failure passes only under its own
@@ -274,4 +289,4 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
-.PHONY: xcheck scan-shift synth floorplan pdn place scan cts grt route recover eco route-check grt-check review-layout gds picture signoff clock-report vt-mix early place-slack check-floorplan equivalence ci views clean FORCE
+.PHONY: xcheck scan-shift synth floorplan pdn place scan cts grt route recover eco route-check grt-check review-layout gds picture signoff clock-report vt-mix early place-slack check-floorplan equivalence ci views views-commit release clean FORCE

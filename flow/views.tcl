@@ -30,6 +30,36 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Keep-out in the abstract
+# ----------------------------------------------------------------------------
+# The abstract blocks each layer over the whole outline, the keep-out too.
+# The chip places the DAC sampling-clock PLL in the keep-out, so each
+# obstruction is cut to the outline less the keep-out.
+proc open_keepout {lef} {
+    global keepout_size
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set die   [$block getDieArea]
+    set width  [expr {double([$die xMax]) / $dbu}]
+    set height [expr {double([$die yMax]) / $dbu}]
+    set keepout_x0 [expr {$width - $keepout_size}]
+    set whole [format {RECT  0 0 %s %s ;} [string trimright [string trimright [format %.3f $width] 0] .] \
+                   [string trimright [string trimright [format %.3f $height] 0] .]]
+
+    set file [open $lef]
+    set text [read $file]
+    close $file
+    set cut [format "RECT  0 0 %.3f %.3f ;\n     RECT  %.3f %.3f %.3f %.3f ;" \
+                 $keepout_x0 $height $keepout_x0 $keepout_size $width $height]
+    set count [regsub -all -- [string map {. \.} $whole] $text $cut text]
+    if {!$count} { error "no whole-outline obstruction ($whole) in $lef" }
+    set file [open $lef w]
+    puts -nonewline $file $text
+    close $file
+    puts "abstract: $count obstructions cut round the keep-out"
+}
+
+# ----------------------------------------------------------------------------
 # Abstract and constraints
 # ----------------------------------------------------------------------------
 # The written SDC holds the port budgets as numbers, so the chip's timing
@@ -38,6 +68,7 @@ if {$kind eq "abstract"} {
     write_sdc -digits 4 $view_dir/dpd_$::env(VIEW_MODE).sdc
     if {$::env(VIEW_MODE) eq "func"} {
         write_abstract_lef -bloat_occupied_layers $view_dir/dpd.lef
+        open_keepout $view_dir/dpd.lef
     }
 }
 

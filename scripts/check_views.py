@@ -72,6 +72,21 @@ def main():
          f"{len(lef_pins)} pins, {len(def_pins)} in the DEF; differing: "
          f"{sorted(lef_pins ^ set(def_pins))[:6]}")
 
+    # Keep-out: nothing of the abstract may cover it, since the chip uses it
+    keepout = None
+    for box in re.finditer(r"- PLACEMENT\s+RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)", def_text):
+        x0, y0, x1, y1 = (int(value) / scale for value in box.groups())
+        if abs(x1 - die_size[0]) < 1e-3 and y0 < 1e-3:
+            keepout = (x0, y0, x1, y1)
+    rects = [tuple(float(value) for value in found.groups()) for found in
+             re.finditer(r"^\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;", lef, re.M)]
+    covering = [rect for rect in rects if keepout and
+                min(rect[2], keepout[2]) - max(rect[0], keepout[0]) > 1e-3 and
+                min(rect[3], keepout[3]) - max(rect[1], keepout[1]) > 1e-3]
+    rule("lef_keepout", keepout is not None and rects and not covering,
+         f"keep-out {keepout} um, {len(rects)} shapes, {len(covering)} over it" if keepout
+         else "no keep-out blockage at the southeast corner of the DEF")
+
     # Timing models
     for corner in CORNERS:
         lib = read_text(view_dir / f"dpd_{corner}.lib")

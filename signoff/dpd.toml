@@ -72,6 +72,16 @@ needs   = ["build/dpd/6_final.def", "build/dpd/views/dpd.lef", "build/dpd/views/
            "build/dpd/views/dpd_ss.lib", "build/dpd/views/dpd_tt.lib", "build/dpd/views/dpd_ff.lib"]
 
 [[fault]]
+name    = "view_keepout_covered"
+build   = "python3 tests/faults/cover_keepout.py build/dpd/views/dpd.lef"
+command = "python3 scripts/check_views.py build/dpd/views build/dpd/6_final.def"
+says    = "FAIL  lef_keepout"
+needs   = ["build/dpd/6_final.def", "build/dpd/views/dpd.lef", "build/dpd/views/dpd.gds",
+           "build/dpd/views/dpd.v", "build/dpd/views/dpd.spef", "build/dpd/views/dpd_func.sdc",
+           "build/dpd/views/dpd_shift.sdc", "build/dpd/views/dpd_vt_mix.txt",
+           "build/dpd/views/dpd_ss.lib", "build/dpd/views/dpd_tt.lib", "build/dpd/views/dpd_ff.lib"]
+
+[[fault]]
 name    = "grt_overflow_added"
 build   = "python3 tests/faults/add_overflow.py build/dpd/reports/5_3_grt_overflow.txt"
 command = "make grt-check"
@@ -84,6 +94,25 @@ build   = "python3 tests/faults/lower_vt.py build/dpd/6_final.def"
 command = "python3 scripts/vt_mix.py build/dpd/6_final.def --check"
 says    = "FAIL  SLVT"
 needs   = ["build/dpd/6_final.def"]
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/dpd.lef"
+built     = "build/dpd/views/dpd.lef"
+
+[[rebuilt]]
+committed = "views/dpd_*.lib"
+built     = "build/dpd/views/dpd_*.lib"
+
+[[rebuilt]]
+committed = "views/dpd_*.sdc"
+built     = "build/dpd/views/dpd_*.sdc"
+
+[[rebuilt]]
+committed = "views/dpd_vt_mix.txt"
+built     = "build/dpd/views/dpd_vt_mix.txt"
 
 # ----------------------------------------------------------------------------
 # Structure
