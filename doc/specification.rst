@@ -830,9 +830,13 @@ and swaps the bank), ``capture`` (observation traffic with a small W),
 ``tables`` (random full words for write and read-back), ``reset_start``
 (traffic straight after reset with the reset configuration), ``ties``
 (observation samples placed on rounding ties of both observation filters,
-with a capture of W = 256) and ``tx_ties`` (band samples placed on rounding
+with a capture of W = 256), ``tx_ties`` (band samples placed on rounding
 ties at both rotators and at the squares and products of both IM3 terms,
-with gains and coefficients that leave about half the outputs on a tie).
+with gains and coefficients that leave about half the outputs on a tie) and
+``edge_ties`` (band and observation samples near full scale on rounding
+ties at every rounding point of both paths, before and after a mid-run
+apply that moves both offsets, changes the coefficients and swaps the bank,
+with a capture of W = 128).
 Each is made for the default ``NUM_TAPS`` of ``rtl/dpd.sv``.
 
 15.2 Testbench

@@ -550,6 +550,395 @@ def tx_tie_summary(result):
 
 
 # ============================================================================
+# Rounding ties near full scale and across a mid-run apply
+# ============================================================================
+
+# A tie is near full scale when its rounded value is at least 24,576 in
+# magnitude, three quarters of the 16-bit full scale.
+EDGE_LARGE = 24576
+
+# Draws for each placement of the edge case, the best of which is kept.
+EDGE_TRIES = 1000
+
+# The apply of the edge case adds half a turn a sample to both offsets. The
+# phase of every fourth sample, and so of phase 0 of every pair, is then the
+# same wherever the apply is named, and the phases of the other samples
+# differ by half a turn, which only negates their products. A tie placed
+# against the phases of one candidate is a tie in every candidate stream.
+EDGE_FLIP = 1 << 23
+
+FULL_LOW  = -(1 << 15)
+FULL_HIGH = (1 << 15) - 1
+
+
+def clamp16(value):
+    return max(FULL_LOW, min(FULL_HIGH, value))
+
+
+def near(rng, residue, modulus, centre, spread):
+    """The 16-bit value congruent to residue modulo `modulus` that is nearest
+    to centre, moved by a random amount within spread."""
+    aim = centre + rng.span(-spread, spread)
+    residue %= modulus
+    value = residue + modulus * ((aim - residue + modulus // 2) // modulus)
+    while value > FULL_HIGH:
+        value -= modulus
+    while value < FULL_LOW:
+        value += modulus
+    return value
+
+
+def edge_mix_tie_sample(rng, accumulator, part, signs, centre, spread=2048):
+    """mix_tie_sample with the sample near `centre` instead of anywhere."""
+    index = (accumulator >> 16) & 255
+    cosine, sine = model.cosv(index), model.sinv(index)
+    sample = None
+    for _ in range(16):
+        if part is None:
+            found = mix_tie_residues(index)
+            if found is None:
+                return None
+            modulus, pairs = found
+            real, imag = pairs[rng.below(len(pairs))]
+            sample = (near(rng, real, modulus, centre[0], spread),
+                      near(rng, imag, modulus, centre[1], spread))
+        else:
+            factors = (cosine, sine) if part == 0 else (-sine, cosine)
+            free = rng.below(2)
+            value = clamp16(centre[free] + rng.span(-spread, spread))
+            target = MIX_MODULUS // 2 - factors[free] * value
+            residues = congruence(factors[1 - free] % MIX_MODULUS, target % MIX_MODULUS, MIX_MODULUS)
+            if not residues:
+                continue
+            other = near(rng, residues[rng.below(len(residues))], MIX_MODULUS, centre[1 - free], spread)
+            sample = (value, other) if free == 0 else (other, value)
+        product = model.derotation_product(sample, accumulator)
+        parts = (0, 1) if part is None else (part,)
+        if all(product[p] * signs[p] > 0 for p in parts):
+            break
+    return sample
+
+
+def edge_tie_obs(rng, phases, count, centre_at):
+    """tie_obs with every sample near the tone centre_at(i). The offsets turn
+    slowly, so the decimated outputs of both filters sweep through every
+    angle at nearly the tone's magnitude, and ties come with values up to
+    near full scale. Sample 4m+3 is drawn near the tone until two parts of
+    the decimator sums of d(m) are on a tie that does not saturate."""
+    samples = []
+    mixed = ([], [])
+    turn = 0
+    for index in range(count):
+        centre = centre_at(index)
+        if index % 4 < 3:
+            sample = None
+            part = (None, 0, 1)[index % 4]
+            for band in (turn % 2, 1 - turn % 2):
+                sample = edge_mix_tie_sample(rng, phases[band][index], part,
+                                             MIX_SIGNS[turn // 2 % 4], centre)
+                if sample is not None:
+                    break
+            turn += 1
+            if sample is None:
+                sample = (clamp16(centre[0] + rng.span(-2048, 2048)),
+                          clamp16(centre[1] + rng.span(-2048, 2048)))
+        else:
+            targets = SUM_TARGETS[index // 4 % len(SUM_TARGETS)]
+            partial = {}
+            for band, part in targets:
+                window = mixed[band][-1:-len(model.DECIMATION_TAPS):-1]
+                partial[band, part] = sum(h * w[part] for h, w in
+                                          zip(model.DECIMATION_TAPS[1:], window))
+            best = None
+            for _ in range(4096):
+                sample = (clamp16(centre[0] + rng.span(-4096, 4096)),
+                          clamp16(centre[1] + rng.span(-4096, 4096)))
+                hits = 0
+                for band, part in targets:
+                    total = partial[band, part] + model.derotate(sample, phases[band][index])[part]
+                    hits += is_sum_tie(total) and FULL_LOW <= model.rnd(total, SUM_SHIFT) <= FULL_HIGH
+                if best is None or hits > best[0]:
+                    best = (hits, sample)
+                if hits == len(targets):
+                    break
+            sample = best[1]
+        for band in (0, 1):
+            mixed[band].append(model.derotate(sample, phases[band][index]))
+        samples.append(model.pack(sample))
+    return samples
+
+
+def edge_gain_tables(rng, num_taps):
+    """Tap 0 of lag 0 is the only gain below K: 1.0 with an imaginary part of
+    -0.5, 0 or 0.5 by address in bank 0, and 1.0j with a real part of -0.5, 0
+    or 0.5 in bank 1. A change of one in the composite then always reaches
+    the output, and the output sum stays a multiple of 2^13."""
+    tables = model.Tables()
+    for bank in (0, 1):
+        for lag in range(model.LAGS):
+            for addr in range(model.TABLE_DEPTH):
+                taps = [0] * model.TAP_SLOTS
+                if lag == 0:
+                    step = 8192 * (addr % 3 - 1)
+                    taps[0] = complex_word(16384, step) if bank == 0 else complex_word(step, 16384)
+                for tap in range(num_taps, model.TAP_SLOTS):
+                    taps[tap] = rng.bits(32)
+                tables.set(lag, bank, addr, model.table_word_from_taps(taps))
+    return tables
+
+
+def phase0_output(rotated, config, bank, tables):
+    """The output sum of a composite sample of the edge case from its two
+    rotated band samples, with tap 0 of lag 0 the only gain below K."""
+    x1, x2 = rotated
+    composite = (x1[0] + x2[0], x1[1] + x2[1])
+    address = model.envelope_address(composite, config.env_shift)
+    gain = model.tap_gain(tables.get(0, bank, address), 0)
+    total = model.complex_multiply(gain, composite)
+    for coef, (own, other) in zip((config.coef1, config.coef2), ((x1, x2), (x2, x1))):
+        product = model.complex_multiply(model.unpack(coef), model.im3_term(model.square(own), other))
+        total = (total[0] + product[0], total[1] + product[1])
+    return total
+
+
+def output_fits(rotated, settings, tables):
+    """Whether the output of the sample is off both saturation limits in
+    every setting (configuration and bank) that may act on it, and whether
+    it also sits on a tie of at least EDGE_LARGE in every setting."""
+    large = True
+    for config, bank in settings:
+        total = phase0_output(rotated, config, bank, tables)
+        rounded = [model.rnd(v, OUTPUT_SHIFT) for v in total]
+        if not all(FULL_LOW < r < FULL_HIGH for r in rounded):
+            return False, False
+        large = large and any(is_tie(v, OUTPUT_SHIFT) and abs(r) >= EDGE_LARGE
+                              for v, r in zip(total, rounded))
+    return True, large
+
+
+def large_sample(rng):
+    """A band sample with both components in the top three eighths of the
+    16-bit range, of either sign."""
+    parts = []
+    for _ in range(2):
+        value = FULL_HIGH - rng.below(12288)
+        parts.append(value if rng.below(2) else -1 - value)
+    return tuple(parts)
+
+
+def edge_square_target(rng, part, sign, accumulator):
+    """A rotated band sample near the rotation of a large band sample whose
+    square ties in `part` with the wanted sign, or None. Each component moves
+    to the nearest value of the pattern that square_tie_target describes."""
+    real, imag = model.rotate(large_sample(rng), accumulator)
+    if part == 0:
+        if rng.below(2):
+            real, imag = 128 * (2 * (real // 256) + 1), 256 * (imag // 256)
+        else:
+            real, imag = 256 * (real // 256), 128 * (2 * (imag // 256) + 1)
+        if (real * real - imag * imag) * sign <= 0:
+            return None
+    else:
+        low = rng.span(1, 12)
+        real = (1 << low) * (2 * (real >> (low + 1)) + 1)
+        imag = (1 << (13 - low)) * (2 * (imag >> (14 - low)) + 1)
+        if real * imag * sign < 0:
+            return None
+    return (real, imag)
+
+
+def edge_product_target(rng, square_value, part, sign, accumulator):
+    """product_tie_target near the rotation of a large band sample: one
+    component is kept and the other solved for the tie and moved to the
+    solution nearest its own value. None where there is no such sample or
+    the sign differs."""
+    real, imag = square_value
+    factors = (real, imag) if part == 0 else (imag, -real)
+    rotated = model.rotate(large_sample(rng), accumulator)
+    free = rng.below(2)
+    value = rotated[free]
+    target = (PRODUCT_MODULUS // 2 - factors[free] * value) % PRODUCT_MODULUS
+    residues = congruence(factors[1 - free] % PRODUCT_MODULUS, target, PRODUCT_MODULUS)
+    if not residues:
+        return None
+    other = min((r + PRODUCT_MODULUS * k for r in residues for k in (-1, 0, 1)),
+                key=lambda candidate: abs(candidate - rotated[1 - free]))
+    sample = (value, other) if free == 0 else (other, value)
+    product = model.im3_product(square_value, sample)[part]
+    return sample if product * sign > 0 else None
+
+
+def edge_rotator_samples(rng, phases, index, turn, settings, tables):
+    """Band samples of both bands on a rotator tie, as in tie_bands, kept
+    where the output fits and preferred where the tied parts are large."""
+    best = None
+    for _ in range(EDGE_TRIES):
+        samples = []
+        score = 0
+        for band in (0, 1):
+            part = (None, 0, 1)[(turn + band) % 3]
+            signs = MIX_SIGNS[(turn // 3 + band) % 4]
+            sample = rotator_tie_sample(rng, phases[band][index], part, signs, 32768)
+            if sample is None:
+                break
+            rotated = model.rotate(sample, phases[band][index])
+            parts = (0, 1) if part is None else (part,)
+            score += all(abs(rotated[p]) >= EDGE_LARGE for p in parts)
+            samples.append(sample)
+        if len(samples) < 2:
+            continue
+        rotated = [model.rotate(s, phases[b][index]) for b, s in enumerate(samples)]
+        fits, large = output_fits(rotated, settings, tables)
+        if not fits:
+            continue
+        score += large
+        if best is None or score > best[0]:
+            best = (score, samples)
+        if score == 3:
+            break
+    return best[1] if best else None
+
+
+def edge_term_samples(rng, term, phases, index, parts, signs, settings, tables):
+    """term_tie_samples with full-scale draws, kept where the output fits and
+    preferred where the product and the square are large, a square rounded
+    toward zero changes the product and the output is a large tie, with the
+    rarest of these, a large product, counting twice."""
+    own, other = term, 1 - term
+    best = None
+    for _ in range(EDGE_TRIES):
+        own_target = edge_square_target(rng, parts[0], signs[0], phases[own][index])
+        if own_target is None:
+            continue
+        own_sample = rotation_preimage(own_target, phases[own][index], 32768)
+        if own_sample is None:
+            continue
+        squared = model.square(own_target)
+        other_target = edge_product_target(rng, squared, parts[1], signs[1], phases[other][index])
+        if other_target is None:
+            continue
+        other_sample = rotation_preimage(other_target, phases[other][index], 32768)
+        if other_sample is None:
+            continue
+        rotated = [None, None]
+        rotated[own], rotated[other] = own_target, other_target
+        fits, large = output_fits(rotated, settings, tables)
+        if not fits:
+            continue
+        weakened = tuple(rnd_toward_zero(v, SQUARE_SHIFT) for v in model.square_product(own_target))
+        product = model.im3_term(squared, other_target)
+        score = (large + (abs(squared[parts[0]]) >= EDGE_LARGE)
+                 + 2 * (abs(product[parts[1]]) >= EDGE_LARGE)
+                 + (model.im3_term(weakened, other_target) != product))
+        if best is None or score > best[0]:
+            samples = [None, None]
+            samples[own], samples[other] = own_sample, other_sample
+            best = (score, samples)
+        if score == 5:
+            break
+    return best[1] if best else None
+
+
+def edge_tie_bands(rng, phases, pairs, settings, tables):
+    """tie_bands at full scale: s(k) is placed by turns on a tie at both
+    rotators, at the square and product of IM3 term 1, and of term 2, at
+    phase 0 of pair k + 2, where settings(k + 2) lists the configurations
+    and banks that may act. Phases 1 to 3 are left to chance."""
+    bands = ([], [])
+    for k in range(pairs):
+        index = 4 * (k + 2)
+        turn = k // 3
+        samples = None
+        if index < len(phases[0]):
+            if k % 3 == 0:
+                samples = edge_rotator_samples(rng, phases, index, turn, settings(k + 2), tables)
+            else:
+                samples = edge_term_samples(rng, k % 3 - 1, phases, index, TERM_PARTS[turn % 4],
+                                            MIX_SIGNS[turn // 4 % 4], settings(k + 2), tables)
+        for band in (0, 1):
+            sample = samples[band] if samples else None
+            if sample is None:
+                sample = (rng.signed16(), rng.signed16())
+            bands[band].append(model.pack(sample))
+    return bands
+
+
+def edge_summary(results, case, first, count):
+    """Ties at every rounding point before and after the named sample of the
+    apply, and those of at least EDGE_LARGE, each the fewest over the
+    candidate streams. A transmit tie counts where the output of its sample
+    is off the saturation limits, an output tie where its rounded value
+    fits 16 bits. Observation ties count where they reach the captured
+    samples d(first) to d(first + count - 1)."""
+    heads = ("before +", "before -", "after +", "after -", "large +", "large -")
+    lines = ["rounding ties, the fewest over the %d candidate streams; before and after the"
+             " named sample of the apply (for the observation filters, its offset load),"
+             " and those of magnitude %d or more" % (len(results), EDGE_LARGE),
+             "%-15s %5s" % ("point", "shift") + "".join(" %8s" % h for h in heads)]
+    rows = []
+    for name, shift, pick in TX_POINTS:
+        fewest = None
+        for candidate, result in enumerate(results):
+            split = 4 * (case.pair_low + candidate)
+            tally = [0] * 6
+            for n, value in enumerate(pick(result)):
+                if value is None:
+                    continue
+                out = [model.rnd(v, OUTPUT_SHIFT) for v in result.tx_acc[n]]
+                for v in value:
+                    if not is_tie(v, shift):
+                        continue
+                    rounded = model.rnd(v, shift)
+                    if name == "output":
+                        if not FULL_LOW <= rounded <= FULL_HIGH:
+                            continue
+                    elif not all(FULL_LOW < r < FULL_HIGH for r in out):
+                        continue
+                    negative = v < 0
+                    tally[(0 if n < split else 2) + negative] += 1
+                    if abs(rounded) >= EDGE_LARGE:
+                        tally[4 + negative] += 1
+            fewest = tally if fewest is None else [min(a, b) for a, b in zip(fewest, tally)]
+        rows.append((name, shift, fewest))
+    second = case.second
+    for band, label in ((0, "A"), (1, "B")):
+        for kind, shift in (("mix", MIX_SHIFT), ("output", SUM_SHIFT)):
+            fewest = None
+            for candidate, result in enumerate(results):
+                load = 4 * (case.pair_low + candidate + second.obs_delay)
+                tally = [0] * 6
+                if kind == "mix":
+                    low = max(0, 4 * first - 3)
+                    items = [(i, i, i, value) for i, value in
+                             enumerate(result.obs_mix[band][low:4 * (first + count)], low)]
+                else:
+                    items = [(4 * m - 3, 4 * m + 3, m, value) for m, value in
+                             enumerate(result.obs_sum[band][first:first + count], first)]
+                for start, end, _, value in items:
+                    if start < load <= end:
+                        continue
+                    for v in value:
+                        if not is_tie(v, shift):
+                            continue
+                        rounded = model.rnd(v, shift)
+                        if not FULL_LOW <= rounded <= FULL_HIGH:
+                            continue
+                        negative = v < 0
+                        tally[(0 if end < load else 2) + negative] += 1
+                        if abs(rounded) >= EDGE_LARGE:
+                            tally[4 + negative] += 1
+                fewest = tally if fewest is None else [min(a, b) for a, b in zip(fewest, tally)]
+            rows.append(("obs %s %s" % (kind, label), shift, fewest))
+    counts = []
+    for name, shift, tally in rows:
+        lines.append("%-15s %5d" % (name, shift) + "".join(" %8d" % t for t in tally))
+        if not name.startswith("interpolator"):
+            counts += tally
+    lines.append("interpolator ties come by chance in phases 1 to 3 and are not required")
+    return lines, counts
+
+
+# ============================================================================
 # Case description
 # ============================================================================
 
@@ -759,7 +1148,7 @@ def case_ties(num_taps):
                 random_samples(rng, pairs, 16384), random_samples(rng, pairs, 16384),
                 tie_obs(rng, probe.obs_phase, length, 24576),
                 predistortion_tables(rng, num_taps, (0,)))
-    case.summary = lambda result: tie_summary(result, first.obs_delay, 2 * 256)
+    case.summary = lambda results: tie_summary(results[0], first.obs_delay, 2 * 256)
     case.notes.append("obs samples 4m, 4m+1 and 4m+2 put both mix parts, then I, then Q of one"
                       " filter on a rounding tie, the filters taking turns")
     case.notes.append("obs sample 4m+3 puts two parts of the decimator sums of d(m) on a tie")
@@ -787,7 +1176,7 @@ def case_tx_ties(num_taps):
     band_a, band_b = tie_bands(rng, probe.tx_phase, pairs, 8192)
     case = Case("tx_ties", pairs, first, band_a, band_b,
                 random_samples(rng, length, 16384), unit_gain_tables(rng, num_taps))
-    case.summary = tx_tie_summary
+    case.summary = lambda results: tx_tie_summary(results[0])
     case.notes.append("band samples s(m - 2) put phase 0 of pair m on rounding ties, by turns at"
                       " both rotators, at the square and product of IM3 term 1, and of term 2")
     case.notes.append("tap 0 of lag 0 is 1.0 and tap 1 of lag 1 is 0.5j or -0.5j by address parity,"
@@ -795,8 +1184,84 @@ def case_tx_ties(num_taps):
     return case
 
 
+def case_edge_ties(num_taps):
+    rng = Random(0xED6E_71E5)
+    pairs = 256
+    words = 128
+    pair_low = 112
+    candidates = 16
+
+    # Slow offsets, so that an obs tone at zero frequency stays near full
+    # scale through the decimators. The apply adds half a turn a sample to
+    # both (EDGE_FLIP), changes the shift, both IM3 coefficients and
+    # OBS_DELAY, and swaps to bank 1, whose gains differ from bank 0's.
+    first = model.Config(band_ctrl=3, freq_a=0x01A2B3, freq_b=0xFE4C5D, env_shift=25,
+                         coef1=complex_word(16384, 8192), coef2=complex_word(8192, -16384),
+                         obs_delay=3, cap_words=words)
+    second = model.Config(band_ctrl=3, freq_a=first.freq_a ^ EDGE_FLIP,
+                          freq_b=first.freq_b ^ EDGE_FLIP, env_shift=24,
+                          coef1=complex_word(-8192, 16384), coef2=complex_word(-16384, -8192),
+                          obs_delay=4, cap_words=words)
+    tables = edge_gain_tables(rng, num_taps)
+    length = obs_length(pairs, first, second)
+
+    # the NCO phases of the middle candidate, which every candidate shares
+    # at phase 0 of each pair and, but for half a turn, elsewhere
+    middle = pair_low + candidates // 2
+    probe = model.run([0] * pairs, [0] * pairs, [0] * length, model.Tables(),
+                      [model.Apply(0, first), model.Apply(middle, second, True)],
+                      pairs=pairs, num_taps=num_taps)
+
+    for candidate in (0, candidates - 1):
+        other = model.run([0] * pairs, [0] * pairs, [0] * length, model.Tables(),
+                          [model.Apply(0, first), model.Apply(pair_low + candidate, second, True)],
+                          pairs=pairs, num_taps=num_taps)
+        for band in (0, 1):
+            if (other.tx_phase[band][::4] != probe.tx_phase[band][::4]
+                    or any((a - b) % EDGE_FLIP for a, b in zip(other.obs_phase[band],
+                                                               probe.obs_phase[band]))):
+                sys.exit("gen_cases: edge_ties: the NCO phases depend on the named pair")
+
+    def settings(pair):
+        acting = []
+        if pair < pair_low + candidates:
+            acting.append((first, 0))
+        if pair >= pair_low:
+            acting.append((second, 1))
+        return acting
+
+    band_a, band_b = edge_tie_bands(rng, probe.tx_phase, pairs, settings, tables)
+
+    # The obs tone moves to half the sample rate at the middle candidate's
+    # offset load, where the offsets of both filters move by half a turn.
+    switch = 4 * (middle + second.obs_delay)
+    tone = (21213, 21213)
+
+    def centre_at(index):
+        sign = -1 if index >= switch and index % 2 else 1
+        return (sign * tone[0], sign * tone[1])
+
+    obs = edge_tie_obs(rng, probe.obs_phase, length, centre_at)
+    case = Case("edge_ties", pairs, first, band_a, band_b, obs, tables,
+                second=second, swap=True, pair_low=pair_low, candidates=candidates)
+    case.summary = lambda results: edge_summary(results, case, first.obs_delay, 2 * words)
+    case.notes.append("band samples s(m - 2) at full scale put phase 0 of pair m on rounding ties, by"
+                      " turns at both rotators, at the square and product of IM3 term 1, and of"
+                      " term 2, with the output of that sample off the saturation limits")
+    case.notes.append("obs samples near a tone of magnitude 30000 put both filters on rounding ties"
+                      " as in case ties, the tone moving to half the sample rate with the offsets")
+    case.notes.append("tap 0 of lag 0 is the only gain below K: 1.0 + (-0.5, 0, 0.5)j by address in"
+                      " bank 0, (-0.5, 0, 0.5) + 1.0j in bank 1")
+    case.notes.append("the apply adds half a turn a sample to both offsets, so the NCO phases of"
+                      " every candidate agree at phase 0 of each pair")
+    case.notes.append("a capture of W = %d that starts at pair 0 holds d(%d) to d(%d)"
+                      % (words, first.obs_delay, first.obs_delay + 2 * words - 1))
+    return case
+
+
 CASES = (case_basic, case_fullscale, case_saturate, case_lost_b, case_disabled_b,
-         case_apply, case_capture, case_tables, case_reset_start, case_ties, case_tx_ties)
+         case_apply, case_capture, case_tables, case_reset_start, case_ties, case_tx_ties,
+         case_edge_ties)
 
 
 # ============================================================================
@@ -858,7 +1323,7 @@ def build(case, num_taps, folder):
     notes.append("envelope addresses: " + address_summary(results))
     notes.append(saturation_summary(results))
     if case.summary is not None:
-        lines, counts = case.summary(results[0])
+        lines, counts = case.summary(results)
         for line in lines:
             print("gen_cases: %s: %s" % (case.name, line))
         if min(counts) == 0:
