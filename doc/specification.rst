@@ -869,7 +869,9 @@ Run              What it covers
                  of a handshake, traffic and an access in the first cycle after each reset ends
 ``reset_start``  traffic straight after reset from a random start state (``reset_start``)
 ``ties``         exact rounding ties of both signs at the mix products and the decimated outputs of both
-                 observation filters, d(3) to d(514) of both bands compared (``ties``)
+                 observation filters, d(3) to d(514) of both bands compared (``ties``), then ties near full
+                 scale at every rounding point of both paths, before and after a mid-run apply with a bank
+                 swap at full rate, with a capture through the apply (``edge_ties``)
 ``tx_ties``      exact rounding ties of both signs at the interpolators, rotators, IM3 squares and products and
                  the DAC output, both bands every 4 cycles (``tx_ties``)
 ===============  ===============================================================================================

@@ -1435,10 +1435,12 @@ module dpd_tb;
     return p_lo - 1;
   endfunction
 
-  task automatic mid_run_apply(string what, int offset, longint origin, output int named);
+  // `spacing` is the band period of the traffic in cycles, and the access
+  // starts at cycle offset `offset` of a band period.
+  task automatic mid_run_apply(string what, int spacing, int offset, longint origin, output int named);
     logic [31:0] index, status;
     longint      setup, done;
-    align_apb(origin + 5 * apply_lead(), origin, 5, offset);
+    align_apb(origin + spacing * apply_lead(), origin, spacing, offset);
     wr(REG_APPLY, {31'b0, case_swap});
     setup = apb_setup_cycle;
     done  = apb_done_cycle;
@@ -1470,7 +1472,7 @@ module dpd_tb;
       stage_config(8);
       seg_start();
       plan_pairs(0, n_pairs, cycle + 8, PACE_5, PACE_5, 1, -1, -1, -1, seg_enable, OBS_TAIL);
-      mid_run_apply($sformatf("apply offset %0d", offset), offset, sched_a[0].at, named);
+      mid_run_apply($sformatf("apply offset %0d", offset), 5, offset, sched_a[0].at, named);
       stream = stream_of("apply", named);
       check_outputs($sformatf("apply offset %0d, named pair %0d", offset, named), stream, n_pairs, 1'b1, 1'b1);
       check_streams_differ("apply", stream);
@@ -2178,6 +2180,44 @@ module dpd_tb;
     wait_capture_done(4'b1111, "ties capture");
     check_count(REG_CAPTURE_INDEX, 0, 16, "CAPTURE_INDEX of the ties capture");
     check_memories("ties capture", 0, 0, 4'b1111);
+    group_end();
+
+    test_edge_ties();
+  endtask
+
+  // Ties near full scale at every rounding point of both paths, across a
+  // mid-run apply that moves both offsets, changes the coefficients and
+  // swaps the bank, with both bands every 4 cycles. The capture is started
+  // before traffic and runs through the apply, which keeps its O, so its
+  // observation memories hold d(D) to d(D + 2W - 1) on both sides of the
+  // apply's offset load.
+  task automatic test_edge_ties();
+    int named, stream;
+    pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
+    wait_core_access();
+    start_case("edge_ties");
+    cap_words = cfg_word(0, 7) == 0 ? 256 : cfg_word(0, 7);
+    cap_delay = cfg_word(0, 6) & 32'hFFFF;
+    if (!case_swap || n_cand < 2) error("bench: case edge_ties has no mid-run apply with a swap");
+
+    group("ties near full scale across a mid-run apply");
+    wr(REG_CAPTURE_START, 32'h0);
+    stage_config(8);
+    seg_start();
+    plan_pairs(0, n_pairs, cycle + 8, PACE_4, PACE_4, 1, -1, -1, -1, seg_enable, OBS_TAIL);
+    mid_run_apply("edge_ties apply", 4, 0, sched_a[0].at, named);
+    stream = stream_of("edge_ties apply", named);
+    check_outputs($sformatf("edge_ties, named pair %0d", named), stream, n_pairs, 1'b1, 1'b1);
+    check_contiguous("edge_ties");
+    check_streams_differ("edge_ties", stream);
+    check_flags(4'b0000, "edge_ties");
+    note($sformatf("edge_ties apply named pair %0d", named));
+    group_end();
+
+    group("decimated streams near full scale on both sides of the offset load");
+    wait_capture_done(4'b1111, "edge_ties capture");
+    check_count(REG_CAPTURE_INDEX, 0, 16, "CAPTURE_INDEX of the edge_ties capture");
+    check_memories("edge_ties capture", 0, stream, 4'b1111);
     group_end();
   endtask
 
