@@ -47,20 +47,31 @@ proc vt_counts {} {
     return [list $count(SL) $count(L) $count(R)]
 }
 
-# timing, leakage and threshold figures of a stage
+# timing, leakage and threshold figures of a stage, as a dict
 proc stage_figures {stage} {
     set reports $::env(REPORTS)
-    report_power -scene typical -digits 4 > $reports/${stage}_power.txt
-    set power [open $reports/${stage}_power.txt]
-    set text [read $power]
-    close $power
-    regexp -line {^Total\s+\S+\s+\S+\s+(\S+)} $text -> total
-    regexp -line {^Macro\s+\S+\s+\S+\s+(\S+)} $text -> macro
-
-    return [list \
-        [worst_slack -max -scene slow] [total_negative_slack -max -scene slow] [worst_slack -max -scene fast] \
-        [worst_slack -min -scene fast] [worst_slack -min -scene typical] [worst_slack -min -scene slow] \
-        [expr {$total * 1e3}] [expr {($total - $macro) * 1e3}] {*}[vt_counts]]
+    set figures {}
+    foreach scene {slow typical fast} corner {SS TT FF} {
+        dict set figures setup_$corner [worst_slack -max -scene $scene]
+        dict set figures hold_$corner  [worst_slack -min -scene $scene]
+        report_power -scene $scene -digits 5 > $reports/${stage}_power_$corner.txt
+        set power [open $reports/${stage}_power_$corner.txt]
+        set text [read $power]
+        close $power
+        if {![regexp -line {^Total\s+\S+\s+\S+\s+(\S+)} $text -> total] ||
+            ![regexp -line {^Macro\s+\S+\s+\S+\s+(\S+)} $text -> macro]} {
+            error "no leakage in $reports/${stage}_power_$corner.txt"
+        }
+        dict set figures leakage_$corner [expr {$total * 1e3}]
+        dict set figures cell_leakage_$corner [expr {($total - $macro) * 1e3}]
+    }
+    dict set figures setup_tns_SS [total_negative_slack -max -scene slow]
+    lassign [vt_counts] slvt lvt rvt
+    dict set figures SLVT $slvt
+    dict set figures LVT $lvt
+    dict set figures RVT $rvt
+    file copy -force $reports/${stage}_power_TT.txt $reports/${stage}_power.txt
+    return $figures
 }
 
 # before recovery
@@ -145,9 +156,9 @@ proc lower_vt {name} {
 set guard      15.0
 set batch_size 2000
 set passes     2
-set setup_wns  [lindex $before 0]
-set setup_tns  [lindex $before 1]
-set hold_floor [expr {min([lindex $before 3], [lindex $before 4], [lindex $before 5])}]
+set setup_wns  [dict get $before setup_SS]
+set setup_tns  [dict get $before setup_tns_SS]
+set hold_floor [expr {min([dict get $before hold_FF], [dict get $before hold_TT], [dict get $before hold_SS])}]
 
 proc timing_holds {} {
     expr {[worst_slack -max -scene slow] >= $::setup_wns - 0.01 &&
@@ -277,22 +288,36 @@ report_design_area
 set after [stage_figures 5_5_recover]
 
 # summary table
-set cells_before [expr {[tcl::mathop::+ {*}[lrange $before 8 10]]}]
-set cells_after  [expr {[tcl::mathop::+ {*}[lrange $after 8 10]]}]
+set cells_before [expr {[dict get $before SLVT] + [dict get $before LVT] + [dict get $before RVT]}]
+set cells_after  [expr {[dict get $after SLVT] + [dict get $after LVT] + [dict get $after RVT]}]
 set summary [open $reports/5_5_recover_summary.txt w]
-puts $summary [format "%-34s %16s %16s" figure before after]
-foreach label {
-    "setup WNS at SS (ps)" "setup TNS at SS (ps)" "setup WNS at FF (ps)"
-    "hold WNS at FF (ps)" "hold WNS at TT (ps)" "hold WNS at SS (ps)"
-} old [lrange $before 0 5] new [lrange $after 0 5] {
-    puts $summary [format "%-34s %16.1f %16.1f" $label $old $new]
-}
-foreach label {"leakage at TT (mW)" "leakage at TT, std cells (mW)"} old [lrange $before 6 7] new [lrange $after 6 7] {
-    puts $summary [format "%-34s %16.4f %16.4f" $label $old $new]
-}
-foreach label {"SLVT cells" "LVT cells" "RVT cells"} old [lrange $before 8 10] new [lrange $after 8 10] {
-    puts $summary [format "%-34s %8d (%4.1f%%) %8d (%4.1f%%)" $label \
+puts $summary "# Leakage recovery of the dpd block: threshold mix, leakage and slack before"
+puts $summary "# and after. Cells are the placed standard cells without taps, fill and"
+puts $summary "# decaps. Totals with the SRAMs are estimates, since the SRAM view is"
+puts $summary "# typical only and gives its typical leakage at every corner."
+puts $summary [format "%-40s %16s %16s" figure before after]
+foreach key {SLVT LVT RVT} label {"SLVT cells" "LVT cells" "RVT cells"} {
+    set old [dict get $before $key]
+    set new [dict get $after $key]
+    puts $summary [format "%-40s %8d (%4.1f%%) %8d (%4.1f%%)" $label \
                        $old [expr {100.0 * $old / $cells_before}] $new [expr {100.0 * $new / $cells_after}]]
 }
-puts $summary [format "%-34s %16.1f" "setup guard at SS (ps)" $guard]
+puts $summary [format "%-40s %16d %16d" "standard cells" $cells_before $cells_after]
+foreach corner {SS TT FF} {
+    puts $summary [format "%-40s %16.5f %16.5f" "leakage at $corner, std cells (mW)" \
+                       [dict get $before cell_leakage_$corner] [dict get $after cell_leakage_$corner]]
+    puts $summary [format "%-40s %16.4f %16.4f" "leakage at $corner, with SRAMs (mW, estimate)" \
+                       [dict get $before leakage_$corner] [dict get $after leakage_$corner]]
+}
+foreach corner {SS TT FF} {
+    puts $summary [format "%-40s %16.1f %16.1f" "setup WNS at $corner (ps)" \
+                       [dict get $before setup_$corner] [dict get $after setup_$corner]]
+}
+puts $summary [format "%-40s %16.1f %16.1f" "setup TNS at SS (ps)" [dict get $before setup_tns_SS] [dict get $after setup_tns_SS]]
+foreach corner {SS TT FF} {
+    puts $summary [format "%-40s %16.1f %16.1f" "hold WNS at $corner (ps)" \
+                       [dict get $before hold_$corner] [dict get $after hold_$corner]]
+}
+puts $summary [format "%-40s %16.1f" "setup guard at SS (ps)" $guard]
+puts $summary [format "%-40s %16d" "passes" $passes]
 close $summary
