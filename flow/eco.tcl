@@ -38,6 +38,23 @@ foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMast
 
 remove_fillers
 global_route -start_incremental
+
+# A few tree buffers drive long wires and leave their branch a slow slew. In
+# the run grt_fence one BUFx8 drove 62 fF at 113 ps, which put a band B port
+# register 42 ps after the mean arrival, beyond the port skew bound of
+# 35.45 ps. Each tree buffer over the bound at SS goes one size up.
+set upsized 0
+foreach cell [get_cells clkbuf*] {
+    set master [get_property $cell ref_name]
+    if {![dict exists $clock_buffer_up $master]} continue
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    if {[get_property $output slew_max] > $clock_slew_bound} {
+        replace_cell $cell [dict get $clock_buffer_up $master]
+        incr upsized
+    }
+}
+puts "eco: $upsized clock buffers sized up"
+
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 

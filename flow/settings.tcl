@@ -91,6 +91,9 @@ set clock_buffers      {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer  BUFx16f_ASAP7_75t_L
 set clock_max_skew     25
 set sram_clock_early   50
+set clock_slew_bound   50.0
+set clock_buffer_up    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+                        BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------------
 # Repair
