@@ -184,6 +184,7 @@ signoff: views
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory route-check || status=1; \
 	$(MAKE) --no-print-directory review-layout || status=1; \
+	$(MAKE) --no-print-directory equivalence || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
