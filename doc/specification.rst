@@ -616,7 +616,10 @@ band references at the FIFO outputs and the observation filters). Every
 macro has a halo and sits on the manufacturing grid and on track.
 
 The macros block M1 to M4, and over a column only M6 runs east and west, so
-the traffic across the columns is kept small. The composite and its
+the traffic across the columns is kept small. Global placement holds the
+east region to the output stage and observation filter B by a fence, which
+is dropped before repair, so that the tap and IM3 datapaths stay west of
+bank 1. The composite and its
 pre-sum cross bank 0, one carry-save pair crosses bank 1, and only
 ``pwdata`` reaches the staging register in the channel.
 
@@ -764,8 +767,26 @@ and closure, a recovery stage raises the threshold of cells, by up to two
 steps, where their slack at every corner allows it, without moving them,
 and the GDS is then streamed again. After recovery at most 28% of the placed standard cells may
 be SLVT and at least 35% must be RVT, counted without fill, tap and decap
-cells, with timing met at every corner. LVT is not limited. The mix before
-and after recovery is given in ``runs/``.
+cells, with timing met at every corner. LVT is not limited.
+
+The recovery stage works on the routed and extracted database and changes
+masters only, so no cell moves and every wire stays. Clock buffers, clock
+gates, SRAMs, synchronizer flops and the ``scan_en`` tree keep their
+threshold. In each of two passes the other SLVT and LVT cells are ranked by
+their worst setup slack at SS, the most slack first, and raised one step in
+batches of 2,000. A raised cell whose slack falls below the guard of 15 ps
+goes back at once, and a batch after which setup at SS (WNS or TNS) or hold
+at any corner is worse than before recovery goes back and is tried again in
+quarters. Cells that drive a raised cell can slow its other paths, so after
+each batch every changed cell below the guard goes back one step. A cell
+that went back is not tried again.
+
+The guard of 15 ps is the setup margin of timing repair in the earlier
+stages. It covers the difference between the flow's timing of the routed
+database and the sign-off command's, and leaves the ECO stage paths that it
+can repair without undoing the recovery. The recovery's own figures at SS,
+TT and FF, before and after, are in the delivered Vt mix view and in the
+Emory-DPD Integration Notes, section 9.
 
 15 Verification
 ===============
