@@ -98,9 +98,10 @@ still held for the fixed plan and are fixed in the Emory-DPD Specification.
        about 65% placed density.
      - Placement stage, which reports the density of each region after
        global placement (``flow/report_regions.tcl``), and global routing
-       with usage and overflow by layer and region. Run ``placed_bound``:
-       channel 57.8% and west 54.2% after global placement, 46 tracks over
-       the adjusted capacity in the channel, and 0 router violations.
+       with usage and overflow by layer and region. Run ``grt_pass``:
+       channel 60.0% and west 60.0% after global placement, 2 tracks over
+       the adjusted capacity in the channel (listed in ``signoff/pending``),
+       and 0 router violations.
    * - DR-7
      - Four capture macros of 16.72 um side by side need 66.9 um from x 0,
        but the bank 0 column started at x 52 and, holding 140.4 um of macros
@@ -112,7 +113,7 @@ still held for the fixed plan and are fixed in the Emory-DPD Specification.
        33.25 um wide, with halos.
      - Floorplan stage, with ``check_placement`` and the macro overlap and
        halo check of ``scripts/check_floorplan.tcl``, which CI runs on the
-       placed and the final DEF. Run ``placed_bound``: no overlap, no cell
+       placed and the final DEF. Run ``grt_pass``: no overlap, no cell
        within the 2 um halo, and stacked macros 1.44 um apart.
    * - DR-8
      - The two IM3 terms need about 20 real multipliers with complex
@@ -135,9 +136,11 @@ still held for the fixed plan and are fixed in the Emory-DPD Specification.
        ``pwdata`` cross.
      - Global routing stage, with usage and overflow per layer over the bank
        1 column, and ``make review-layout`` for the slack of the paths into
-       the output stage. Run ``placed_bound``: 24,696 um of M6 over bank
-       1 with 100 tracks over the adjusted capacity and no router
-       violation, and the output stage meets by 18.0 ps at SS.
+       the output stage. Run ``grt_pass``, with the east region fenced to
+       the output stage and observation filter B at global placement:
+       12,143 um of M6 over bank 1 (24,696 um before the fence) with no
+       track over the adjusted capacity and no router violation, and the
+       output stage meets by 23.1 ps at SS.
    * - DR-10
      - At FF the SRAM input hold of 50 ps, derated by 10%, leaves 0 to 14 ps
        of margin from the nearest launching flops.
@@ -146,7 +149,7 @@ still held for the fixed plan and are fixed in the Emory-DPD Specification.
        checked at FF.
      - Clock tree stage, which moves the SRAM clock pins up the tree, and
        ``make review-layout`` for the hold slack at every SRAM input. Run
-       ``placed_bound``: the least hold at an SRAM input is 22.3 ps (the
+       ``grt_pass``: the least hold at an SRAM input is 24.5 ps (the
        worst corner, by the flow's extraction).
    * - DR-11
      - The observation capture started at the first decimated sample after

@@ -177,6 +177,22 @@ extracted layout, where the others give the router's.
      - 278
      - 0
      - 24,289
+   * - ``grt_fence``
+     - Global route
+     - 16.4
+     - 0.0
+     - 15.1
+     - 2
+     - 
+     - 24,155
+   * - ``grt_pass``
+     - Whole sign-off run
+     - 9.8
+     - 0.0
+     - 13.5
+     - 2
+     - 0
+     - 24,159
 
 The records are ``runs/layout_first_route.rst`` for the first two rows and
 ``runs/signoff_first.rst`` for the third, all at K = 6. The last row is the
@@ -191,4 +207,9 @@ The row ``layout_closure`` is the whole sign-off run of
 The row ``placed_bound`` (``runs/placed_bound.rst``) is the layout rebuilt
 with the cells legalized before setup repair at placement, which took placed
 setup on ideal clocks from -209.3 to +12.4 ps, and with the faster leakage
-recovery. It also ended SIGNOFF PASS.
+recovery. It also ended SIGNOFF PASS. The rows ``grt_fence`` and
+``grt_pass`` (``runs/grt_fence.rst``) are the layout with the east region
+fenced at global placement and the route adjustments derived from the
+straps: the first gives the router's figures at the end of the grt stage,
+the second the whole run on the layout whose ECO also sizes up slow clock
+buffers.
