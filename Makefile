@@ -191,10 +191,11 @@ signoff: views
 	$(MAKE) --no-print-directory vt-mix || status=1; \
 	exit $$status
 
-# The release: the same run under the release bars, with nothing open, and
-# its figures recorded in runs/signoff.csv.
+# The release: the same run under the release bars, with nothing open. Its
+# figures are compared with runs/signoff.csv, which a run of its own records
+# (make signoff SIGNOFF_FLAGS=--record).
 release:
-	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # The routed database in each sign-off mode: constraints, slack, supply pins,
 # unrouted nets and router violations. A failure passes only under its own
