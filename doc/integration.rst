@@ -7,14 +7,82 @@ Emory-DPD Integration Notes
 
 Emory-DPD is the predistortion actuator of one transmit chain, and the
 transceiver holds four of them, one for each chain. Each is the hardened
-level ``dpd`` on ASAP7, with about 84,000 placed cells and 10 SRAMs. The
-outline is a rectangle at 1.2:1, wider than tall, set from the first
-synthesis and fixed at RTL freeze. The plan's estimate is a core of
-214 x 178 um. The outline of the first synthesis is given in ``runs/``.
-The ports, registers and their timing are specified in the Emory-DPD
-Interface, and the design in the Emory-DPD Specification.
+level ``dpd`` on ASAP7, with about 85,000 placed cells and 10 SRAMs. The
+ports, registers and their timing are specified in the Emory-DPD Interface,
+and the design in the Emory-DPD Specification. The outline was fixed at RTL
+freeze and is given below in the block's own frame, with the origin at the
+lower left corner of the die and x to the east.
 
-2 Clocks and Resets to Provide
+=======================  ==============================================
+Item                     Value (um)
+=======================  ==============================================
+Die                      212.868 x 177.390, from (0, 0) to (212.868, 177.390)
+Core                     208.548 x 173.070, from (2.160, 2.160) to (210.708, 175.230)
+Keep-out                 (182.868, 0) to (212.868, 30.000)
+Placement grid           site 0.054 x 0.270, rows from (2.160, 2.160)
+=======================  ==============================================
+
+The block may be placed in any of the eight orientations, as long as its M9
+supply pins then meet the chip's grid as section 4 describes.
+
+2 Pins
+======
+
+The block has 284 signal pins on its edges and two supply pins. The signal
+pins of each edge are on one layer, as listed below. Section 13.4 of the
+Emory-DPD Specification gives the interfaces on each edge.
+
+=====  =====  ====  =====================================================================
+Edge   Pins   Layer  Interfaces
+=====  =====  ====  =====================================================================
+West   66     M4     band A and band B inputs
+East   33     M4     DAC output, above the keep-out
+South  33     M5     observation input, west of the keep-out
+North  152    M5     APB, clocks, resets and test ports
+=====  =====  ====  =====================================================================
+
+3 Layers and Keep-out
+=====================
+
+Signals of the block use M2 to M7, and M8 and M9 carry its power mesh. The
+abstract (``views/dpd.lef``) blocks every layer from M1 to M9 over the whole
+outline except the keep-out, so no chip signal crosses the block.
+
+The keep-out of 30 x 30 um at the southeast corner is left for the DAC
+sampling-clock PLL. It holds no cells, rows, straps, pins or wires on any
+layer, and the abstract has no obstruction over it. The DAC pins lie on the
+east edge above it and the observation pins on the south edge west of it, so
+the chip routes the DAC bus and the observation input around the PLL.
+
+4 Power
+=======
+
+The block's supply pins are its M9 straps, which run north and south over
+the core. Each strap is 1.6 um wide, and each rail has one strap every
+21.6 um. The chip's grid feeds the block where its own straps or bumps
+contact these, and must contact every strap of both rails.
+
+======  ======  ============================  =====================================
+Rail    Straps  x of the west edges (um)      y (um)
+======  ======  ============================  =====================================
+VSS     10      5.36 + 21.6 k, k = 0 to 9     2.151 to 175.239; the last from 31.000
+VDD     10      8.56 + 21.6 k, k = 0 to 9     2.151 to 175.239; the last two from
+                                              30.160 and 31.000
+======  ======  ============================  =====================================
+
+The straps that cross the keep-out's columns stop above it. Below the M9
+straps the block has its own mesh on M8, sparse M7 straps, M5 and M6 straps
+with a macro grid on M5 over each SRAM, and M1 and M2 followpins.
+
+The static drop inside the block, from its M9 pins to the cells, is held to
+2.5% on each rail at the workload's power, with 6 mW added for each gain
+table and 2 mW for each capture memory (44 mW for the ten SRAMs), because
+the SRAM views carry no power data. The sign-off command feeds every M9 strap
+over its whole length, so the chip's grid above the pins needs its own share
+of the chip's drop budget, since the drops of the two levels add. Section 9
+gives the measured figures.
+
+5 Clocks and Resets to Provide
 ==============================
 
 The chip must provide the clocks and resets listed below.
@@ -32,23 +100,19 @@ Port           Requirement
 
 Both clocks are used as they enter, with no divider inside the block, and
 both must run while either reset is low, because the resets are
-synchronized and act as synchronous resets. In scan shift both clocks run
-at 10 ns. The 32 scan chains enter at ``scan_in[31:0]`` and leave at
-``scan_out[31:0]``, and each chain holds flops of one clock domain.
-
-3 Reset Order
-=============
+synchronized and act as synchronous resets. The 40 ns of each reset are 4
+``pclk`` cycles and 57 ``clk`` cycles, as the Emory-DPD Interface, section
+6.5, derives.
 
 At power-up both resets are held low for at least 40 ns with both clocks
 running. They may be released in either order, and either may later be
 asserted alone, with the outcomes given in the Emory-DPD Interface,
-section 6.
-
-An APB access may start in the first ``pclk`` cycle after ``presetn`` rises.
-It is held with ``pready`` low until the APB domain leaves reset. An access
-to a core resource (0x100 and above) in the first four ``pclk`` cycles after
-``rst_n`` rises can end with ``pslverr``, so software waits four ``pclk``
-cycles or repeats the access. The start-up sequence is then as follows.
+section 6. An APB access may start in the first ``pclk`` cycle after
+``presetn`` rises. It is held with ``pready`` low until the APB domain
+leaves reset. An access to a core resource (0x100 and above) in the first
+four ``pclk`` cycles after ``rst_n`` rises can end with ``pslverr``, so
+software waits four ``pclk`` cycles or repeats the access. The start-up
+sequence is then as follows.
 
 #. Write the tables of bank 1 through the shadow bank, apply with the swap
    bit set, write the tables of bank 0, and apply with the swap bit set
@@ -60,7 +124,7 @@ A core reset alone keeps the SRAM contents and the staged configuration but
 returns the live configuration to its reset values, so the configuration
 must be applied again before traffic.
 
-4 Port Timing Budgets
+6 Port Timing Budgets
 =====================
 
 Each interface has its own edge of the block and its own budget, as listed
@@ -82,63 +146,154 @@ Ports                                                      Clock  Budget outside
 ``clk``, ``pclk``, ``rst_n``, ``presetn``                         clocks and resets           north
 =========================================================  =====  ==========================  ===========================
 
-The DAC outputs and ``irq`` come straight from registers. The SRAMs have
-only a typical timing view, so every timing figure of the hand-off views that
-passes through an SRAM is an estimate.
+The delivered SDC of each mode gives every budget as a number, with
+``set_input_delay`` and ``set_output_delay`` against the clock pin of one of
+the block's port registers (``-reference_pin``), so that the delay counts
+from the clock as it arrives inside the block. It serves flat timing of the
+chip with the block's netlist and SPEF, and needs no helper script. The
+clock period, an uncertainty of 21 ps for setup and 8 ps for hold, the
+driving cell and the load stand in the same file. The DAC outputs and
+``irq`` come straight from registers.
 
-5 Keep-out
-==========
+7 Scan
+======
 
-The block leaves a keep-out of 30 x 30 um at its southeast corner for the
-DAC sampling-clock PLL. It holds no cells, rows, straps, pins or wires on any
-layer from M1 to M9. The DAC pins lie on the east edge above it and the
-observation pins on the south edge west of it, so the chip routes the DAC bus
-and the observation input around the PLL.
+The block has full scan with 32 chains. Chains 0 to 29 hold the flops of
+``clk`` and chains 30 and 31 those of ``pclk``, and no chain mixes the
+domains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and its flops
+are ``SDFHx1`` and ``SDFHx2`` cells, whose only output is inverted. Each
+chain's clock, length, head and tail are in
+``build/dpd/reports/5_1_scan_chains.txt`` after ``make scan``, and ``make
+scan-shift`` prints whether each chain passes its data true or inverted.
 
-6 Power
-=======
+In shift ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns,
+each chain on its own clock. The scan ports are timed at half the period of
+their chain's clock, so the chip's tester path has the other half. In
+function both are 0. Every clock gate passes the clock while
+``scan_en | test_mode`` is 1, so every gated register shifts. ``make
+scan-shift`` shifts a pattern through every chain of the final netlist.
 
-The block's power pins are its M9 straps, for VDD and VSS, and the chip's
-grid feeds the block by contacting them. Below them the block has its own
-mesh on M8 and M9, sparse M7 straps, M5 and M6 straps with a macro grid on
-M5 over each SRAM, and M1 and M2 followpins. Signals of the block use M2 to
-M7, and the block covers every layer up to M9, so no chip signal crosses it.
-
-The static drop inside the block, from its M9 pins to the cells, is held to
-2.5% on each rail at the workload's power, with 6 mW added for each gain
-table and 2 mW for each capture memory (44 mW for the ten SRAMs), because
-the SRAM views carry no power data. The chip's grid above the M9 pins needs
-its own share of the chip's drop budget, since the drops of the two levels
-add. The measured power and drop are given in ``runs/``.
-
-7 Hand-off Views
+8 Hand-off Views
 ================
 
 The views below are delivered for integration. ``make views`` writes them
 from the final database into ``build/dpd/views/`` and checks them against
-the final DEF (``scripts/check_views.py``): the outline and every port of
-the abstract, every signal port and the timing arcs of each Liberty model,
-both clocks in each SDC, and the headers of the other files.
+the final DEF (``scripts/check_views.py``): the outline, every port and the
+open keep-out of the abstract, every signal port and the timing arcs of each
+Liberty model, both clocks in each SDC, and the headers of the other files.
+The text views are also committed in ``views/``, each with a first line
+saying that ``make views`` generated it, and every whole sign-off run proves
+them equal to a rebuild (its ``rebuilt`` check). The GDS, netlist and SPEF
+are built by make only.
 
-======================================  =================================================================
-View                                    Contents
-======================================  =================================================================
-``dpd.gds``                             merged GDS with the cell layouts, SRAMs as their LEF abstracts
-``dpd.lef``                             abstract, CLASS BLOCK, 286 pins, every layer in use blocked
-``dpd_ss.lib``                          timing model at SS (0.63 V, 100 C)
-``dpd_tt.lib``                          timing model at TT (0.70 V, 25 C)
-``dpd_ff.lib``                          timing model at FF (0.77 V, 0 C)
-``dpd.v``                               final netlist with scan, taps and fill
-``dpd.spef``                            extraction of the final database, one set of RC rules
-``dpd_func.sdc``, ``dpd_shift.sdc``     constraints of each mode with the port budgets as numbers
-``dpd_vt_mix.txt``                      Vt mix before and after leakage recovery
-======================================  =================================================================
+======================================  ==============  =================================================================
+View                                    Where           Contents and use
+======================================  ==============  =================================================================
+``dpd.lef``                             ``views/``      abstract for the chip's floorplan and routing: CLASS BLOCK,
+                                                        286 pins, every layer blocked but the keep-out
+``dpd_ss.lib``                          ``views/``      timing model for the chip's setup at SS, 0.63 V, 100 C
+``dpd_tt.lib``                          ``views/``      timing model at TT, 0.70 V, 25 C
+``dpd_ff.lib``                          ``views/``      timing model for the chip's hold at FF, 0.77 V, 0 C
+``dpd_func.sdc``, ``dpd_shift.sdc``     ``views/``      constraints of each mode with the port budgets as numbers
+``dpd_vt_mix.txt``                      ``views/``      threshold mix, leakage and slack before and after recovery
+``dpd.gds``                             build only      merged GDS with the cell layouts, SRAMs as their LEF abstracts
+``dpd.v``                               build only      final netlist with scan, taps and fill, for flat timing
+``dpd.spef``                            build only      extraction of the final database, for flat timing
+======================================  ==============  =================================================================
 
-Each timing model is written in a session that loads only its own corner,
+Each Liberty model is written in a session that loads only its own corner,
 because with several corners loaded the fast model takes the slow
-clock-to-output delays. The models come from the func constraints without
-``set_driving_cell``, which the model would otherwise count into every arc
-from the clock port. The written SDC gives each port budget as a delay
-against the clock pin of one of the block's registers (``-reference_pin``),
-so it serves flat timing of the chip with the block's netlist. The SPEF
-holds one extraction, which the sign-off command reads for every corner.
+clock-to-output delays. Each uses the same RC, the kit's one set of
+extraction rules, for the block's wires, and the models come from the func
+constraints without ``set_driving_cell``, which the model would otherwise
+count into every arc from the clock port.
+
+9 Measured Figures
+==================
+
+9.1 Sign-off
+------------
+
+The whole sign-off run ``grt_pass`` gives the figures below for the block
+as delivered, and the release run (``runs/release_1_0.rst``) compared its
+own with them. Slacks are the worst over every path, port paths included.
+
+=================================  =====================================
+Figure                             Value
+=================================  =====================================
+Setup slack, func, SS              +9.8 ps
+Setup slack, func, TT and FF       +118.3 ps and +173.1 ps
+Setup slack, shift, SS             +239.5 ps
+Hold slack, SS, TT and FF          +34.9 ps, +22.0 ps and +13.5 ps
+Port skew of ``clk``, SS           27.1 ps (at most 35.45 ps)
+Clock slew at the pins, TT         31.7 ps (at most 60 ps)
+Power, workload at TT              117.6 mW, of it 83.5 mW in the SRAMs
+Leakage at TT                      1.45 mW
+Static IR drop, VDD and VSS        1.69% and 1.69% (at most 2.5%)
+Placed cells                       83,186, with 10 SRAMs
+Threshold mix                      SLVT 14.6%, LVT 21.8%, RVT 63.6%
+=================================  =====================================
+
+The SRAM power is the figure that section 4 adds for each macro, with what
+their views give, so the power and the drop are estimates.
+
+9.2 Leakage Recovery
+--------------------
+
+The flow closes timing with SLVT, LVT and RVT cells and then raises cells to
+a higher threshold where their slack allows, as the Emory-DPD
+Specification, section 14.5, describes (setup guard 15 ps at SS, two
+passes). The table below gives the recovery stage's figures for the
+released layout, as ``views/dpd_vt_mix.txt`` holds them. Cells are the
+placed standard cells without taps, fill and decaps, and the ECO after
+recovery adds a few more. The totals with the SRAMs are estimates, because
+the SRAM view is typical only and gives its typical leakage at every corner.
+
+===========================================  ===============  ===============
+Figure                                       Before           After
+===========================================  ===============  ===============
+SLVT cells                                   24,684 (29.7%)   12,149 (14.6%)
+LVT cells                                    23,134 (27.8%)   18,143 (21.8%)
+RVT cells                                    35,324 (42.5%)   52,850 (63.6%)
+Standard cells counted                       83,142           83,142
+Leakage at SS, standard cells (mW)           1.4206           0.8391
+Leakage at SS, with SRAMs (mW, estimate)     2.710            2.128
+Leakage at TT, standard cells (mW)           0.2141           0.1197
+Leakage at TT, with SRAMs (mW, estimate)     1.503            1.409
+Leakage at FF, standard cells (mW)           0.1354           0.0757
+Leakage at FF, with SRAMs (mW, estimate)     1.424            1.365
+Setup WNS at SS (ps)                         22.3             22.3
+Setup WNS at TT (ps)                         148.0            118.8
+Setup WNS at FF (ps)                         190.0            173.3
+Hold WNS at SS (ps)                          32.0             35.3
+Hold WNS at TT (ps)                          20.7             21.7
+Hold WNS at FF (ps)                          11.4             11.4
+===========================================  ===============  ===============
+
+The slacks are the flow's, on the recovery stage's extraction, before the
+ECO. Recovery moved 8,367 cells from SLVT to LVT, 4,168 from SLVT to RVT and
+13,358 from LVT to RVT, which cut the standard-cell leakage by 41% at SS,
+44% at TT and 44% at FF. The ECO then added 44 cells and resized 20, six of
+them clock buffers, and section 9.1 gives the sign-off command's slacks and
+the threshold mix of the final layout. Clock buffers, clock gates,
+synchronizer flops and the ``scan_en`` tree keep the threshold that they
+had.
+
+10 Known Limits of the Views
+============================
+
+The views have the limits below, each of which the chip team must allow for.
+
+- The SRAMs have one typical timing view, which is read at every corner
+  with a derate of 10% (late 1.10, early 0.90). Every timing figure that passes through an SRAM,
+  in the models and in the sign-off runs, is an estimate, and so is every
+  leakage or power total that includes the SRAMs.
+- The SPEF holds one extraction with the kit's one set of rules, which every
+  corner reads. There are no separate worst and best RC corners.
+- The sign-off command's DRC runs the kit's deck on 80 of the 396 windows of
+  the layout, its default, and the router's own check covers the whole
+  layout. The windows left out are not checked by the deck.
+- The GDS holds the SRAMs as their LEF abstracts, since the kit's SRAMs have
+  no layout.
+- The block's drop figure feeds every M9 strap over its whole length, as
+  section 4 says.
