@@ -193,6 +193,14 @@ extracted layout, where the others give the router's.
      - 2
      - 0
      - 24,159
+   * - ``release_1_0``
+     - Release run, clean clone
+     - 9.8
+     - 0.0
+     - 13.5
+     - 2
+     - 0
+     - 24,159
 
 The records are ``runs/layout_first_route.rst`` for the first two rows and
 ``runs/signoff_first.rst`` for the third, all at K = 6. The last row is the
@@ -212,4 +220,5 @@ recovery. It also ended SIGNOFF PASS. The rows ``grt_fence`` and
 fenced at global placement and the route adjustments derived from the
 straps: the first gives the router's figures at the end of the grt stage,
 the second the whole run on the layout whose ECO also sizes up slow clock
-buffers.
+buffers. The row ``release_1_0`` (``runs/release_1_0.rst``) is the release
+run of a clean clone under the release bars, with the same figures.
