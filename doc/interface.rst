@@ -500,3 +500,92 @@ Bit  Event         Set                                                 Cleared
 ``irq`` follows a change of a core event level within 5 ``pclk`` cycles,
 and a write to IRQ_ENABLE within one ``pclk`` cycle after the access ends.
 It is low while the APB domain is in reset.
+
+8 Release 1.1
+=============
+
+Release 1.1 adds a counter of clipped output samples, so that software can
+see how often the DAC output saturates and back off the gain tables. It is
+made as an ECO on the release 1.0 layout. Sections 1 to 7 hold for release
+1.1 except where this section changes them. No port, interrupt or STATUS
+bit is added.
+
+8.1 CLIP_COUNT
+--------------
+
+The new register is listed below in the form of section 4.3.
+
+=============  ==================  ======  ===============  ======  ============================================================
+Offset         Name                Access  Reset            Domain  Fields
+=============  ==================  ======  ===============  ======  ============================================================
+0x12C          CLIP_COUNT          RO      0                core    [15:0] clipped DAC output samples since the last clear
+=============  ==================  ======  ===============  ======  ============================================================
+
+Bits 31:16 read as 0. The rules of the counter are listed below.
+
+=====================  =========================================================================================
+Item                   Rule
+=====================  =========================================================================================
+One count              one DAC output sample (``dac_valid`` at 1) whose I part, Q part or both were limited by
+                       the output saturation, that is, whose rounded value was above 32,767 or below -32,768
+                       (Emory-DPD Specification, section 3.4). A sample with both parts limited counts once.
+                       A rounded value of exactly 32,767 or -32,768 is not limited and does not count.
+Limit                  the count holds at 0xFFFF, and further clipped samples are lost until a clear
+Clear                  a write to STATUS_CLEAR with bit 11 at 1 sets the count to 0
+Lag                    the count changes at the ``clk`` edge at which the clipped sample enters the DAC
+                       register, the edge at which ``dac_valid`` rises for it, so the lag is 0 cycles
+Read                   sampled at the edge H at which the core handles the request, like the other core reads.
+                       The value includes every clipped sample that entered the DAC register before edge H.
+Write                  ends with ``pslverr`` and leaves the count unchanged
+Resets                 ``rst_n`` sets the count to 0. ``presetn`` alone leaves it unchanged.
+=====================  =========================================================================================
+
+STATUS_CLEAR acts at edge H + 1, where H is the edge at which a core read
+of the same access would be sampled. Bits 9:6 clear their STATUS flags as
+in section 5.1, and bit 11 clears the count. The STATUS_CLEAR field
+becomes [11] clear CLIP_COUNT and [9:6] clear the STATUS bit, and the other
+bits are ignored. The unmapped addresses become 0x030 to 0x03C, 0x060 to
+0x0FC, 0x130 to 0x1FC and 0x200 to 0xFFC.
+
+8.2 Requests That Meet
+----------------------
+
+The outcome wherever requests meet on the counter is given below. The rows
+of section 5.2 and section 6.4 still hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - clear and a clipped sample at the same edge H + 1
+     - the clear wins. The count after the edge is 0, and that sample is
+       never counted. A clipped sample at edge H + 2 is counted.
+   * - read and an increment at the same edge H
+     - the read returns the count before the increment. A read sampled at
+       any later edge includes it.
+   * - clipped sample at the count 0xFFFF
+     - the count stays at 0xFFFF
+   * - write to CLIP_COUNT
+     - ``pslverr``, the count is unchanged, and counting goes on
+   * - STATUS_CLEAR with bit 11 alone
+     - the count clears, and STATUS bits 9:6 are unchanged
+   * - STATUS_CLEAR with bits 9:6 alone
+     - those STATUS bits clear, and the count is unchanged
+   * - STATUS_CLEAR with bit 11 and bits 9:6
+     - both clear at the same edge H + 1
+   * - STATUS_CLEAR against a flag event and a clipped sample at edge H + 1
+     - the flag event wins for its flag (section 5.2), and the clear wins for
+       the count
+   * - ``rst_n`` alone, at any time
+     - the count is 0 when the core leaves reset, and samples from before
+       the reset are never counted
+   * - ``presetn`` alone, at any time
+     - the count keeps its value and goes on counting
+   * - CLIP_COUNT read in progress when the core enters reset
+     - ``pslverr`` (section 6.4), and the count is 0 after the reset
+   * - CLIP_COUNT read in progress when the APB domain enters reset
+     - the core completes the read. The access is carried out again after
+       the reset, if the master still presents it, and returns the count of
+       that later sample.

@@ -922,3 +922,51 @@ The RTL is frozen at the commit titled "Freeze the RTL at K = 4 and fix the
 outline", whose RTL is that of the K = 4 tap count. The outline of section
 13.1 is fixed there. From then on an RTL change needs a reason from a
 report, a review or a failing test, written in its commit and in ``runs/``.
+
+17 Release 1.1
+==============
+
+Release 1.1 adds CLIP_COUNT, a count of clipped DAC output samples readable
+and clearable over APB (Emory-DPD Interface, section 8). Chip integration
+builds on the views of release 1.0, so the change is made as an ECO on the
+release 1.0 routed database and not as a rebuild. Release 1.0's RTL, model,
+testbench, constraints and flow scripts stay as they are, and ``make`` still
+rebuilds the release 1.0 database exactly.
+
+17.1 Clipped Output Counter
+---------------------------
+
+The change touches three units. Their new registers are listed below.
+
+==============  ===================================  ======  =====  ============================================
+Unit            Register                             Clock   Flops  Function
+==============  ===================================  ======  =====  ============================================
+``u_output``    ``clip``                             clk     1      S11: a valid sample had I or Q limited
+``u_core_ctrl`` ``clip_count``                       clk     16     saturating count, reset by ``rst_n``
+``u_core_ctrl`` ``clip_clear``                       clk     1      clear pulse of STATUS_CLEAR bit 11
+``u_core_ctrl`` ``command_data[11]``                 clk     1      command data bit 11, behind the command
+                                                                    clock gate like bits 10:0
+``u_regs``      ``req_wdata[11]``                    pclk    1      write-data bit 11 of the request, behind
+                                                                    the request clock gate like bits 10:0
+==============  ===================================  ======  =====  ============================================
+
+The output stage already compares each rounded part with the 16-bit range
+at S11. The OR of the two limit flags, qualified by the S10 valid, is
+registered as ``clip`` beside the saturated sample, so the flag is 1 in the
+cycle in which the sample waits for the DAC register. At the next edge the
+DAC register takes the sample and the counter adds 1 unless it is at
+0xFFFF. The count therefore changes at the edge at which ``dac_valid`` rises
+for the sample, and the lag of the register is 0 cycles.
+
+A STATUS_CLEAR access is carried out at edge H, where a read would be
+sampled, and registers ``clip_clear`` beside the flag clears of bits 9:6.
+The counter gives the clear priority, so at edge H + 1 a clipped sample is
+lost. The read multiplexer of the core takes the count at address 0x2C, and
+the APB side decodes 0x12C as a core read. Release 1.0 held only bits 10:0
+of the request's write data, since nothing read bit 11, so release 1.1 adds
+that bit to the request register and carries it into ``command_data``.
+
+The path from ``clip`` to the counter crosses from the output stage to the
+core control logic in one 709 ps cycle. The flag leaves a flop, and the
+counter's increment is a 16-bit carry chain, so the path has the whole
+cycle less the wire.
