@@ -291,4 +291,31 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
-.PHONY: xcheck scan-shift synth floorplan pdn place scan cts grt route recover eco route-check grt-check review-layout gds picture signoff clock-report vt-mix early place-slack check-floorplan equivalence ci views views-commit release clean FORCE
+.PHONY: eco-src xcheck scan-shift synth floorplan pdn place scan cts grt route recover eco route-check grt-check review-layout gds picture signoff clock-report vt-mix early place-slack check-floorplan equivalence ci views views-commit release clean FORCE
+
+# ============================================================================
+# Release 1.1: the clipping counter as an ECO on the release 1.0 database
+# ============================================================================
+# Release 1.0's sources stay as they are. The ECO's RTL, model and bench are
+# a copy under build/ with the patches of eco/ applied, and its stages start
+# from the release 1.0 final database.
+ECO          = build/dpd_eco
+ECO_SRC      = $(ECO)/src
+ECO_LOGS     = $(ECO)/logs
+ECO_REPORTS  = $(ECO)/reports
+ECO_PATCHES  = eco/rtl.patch $(wildcard eco/model.patch) $(wildcard eco/tb.patch)
+ECO_SOURCES  = $(shell git ls-files rtl model tb tests design.json 2>/dev/null || find rtl model tb tests design.json -type f)
+ECO_RTL      = $(addprefix $(ECO_SRC)/,$(RTL))
+
+$(eval $(call stage_hash,eco_src,$(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py))
+
+eco-src: $(ECO_SRC)/.patched
+$(ECO_SRC)/.patched: $(BUILD)/.eco_src.hash
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@tar -cf - $(ECO_SOURCES) | tar -xf - -C $(ECO_SRC)
+	@for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $(ECO)/design.json
+	@touch $@
+	@echo "eco: $(ECO_PATCHES) applied to a copy in $(ECO_SRC)"
