@@ -10,7 +10,8 @@ prefix = prefix.rstrip('/') + '/'
 design = json.load(open(source))
 
 # Paths in a design description count from the project's root, so those of
-# the copy gain its folder, and each bench run reads the copy's cases.
+# the copy gain its folder, and each bench run reads the copy's cases. The
+# specification covers both releases and is not copied.
 design['files'] = [prefix + name for name in design['files']]
 design['inc'] = [prefix + name for name in design['inc']]
 bench = design['bench']
@@ -18,7 +19,7 @@ bench['files'] = [prefix + name for name in bench['files']]
 bench['inc'] = [prefix + name for name in bench['inc']]
 bench['data'] = [prefix + name for name in bench['data']]
 bench['plusargs'] = [f'{args} +cases={prefix}tests/cases' for args in bench['plusargs']]
-for key in ('spec', 'model'):
+for key in ('model',):
     if design.get(key):
         design[key] = prefix + design[key]
 design['flow']['sdc'] = list(design['flow']['sdc'])
