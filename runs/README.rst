@@ -96,9 +96,13 @@ repair come later.
      - 10,999.8
      - 71,000
 
-After placement and repair the layout holds 87,921 standard cells beside
-5,355 taps and end caps, against the plan's 84,000. ``make synth`` writes the
-current table to ``build/dpd/reports/1_synth_units.txt``.
+At K = 6, the first placement of this RTL, made by the flow of the commit
+titled "Add constraints by mode, the flow through placement, sign-off set-up
+and CI" in a run that was given no name, held 87,921 standard cells after
+repair beside 5,355 taps and end caps, against the plan's 84,000. The
+released layout (run ``release_1_0``, K = 4) holds 83,186 placed cells.
+``make synth`` writes the current table to
+``build/dpd/reports/1_synth_units.txt``.
 
 On an earlier version of the same RTL, barring the full adder cell FAx1 gave
 97,412 cells (13,045 um2) against 78,803 with it, and a placed setup WNS of
