@@ -29,7 +29,7 @@ index 7d11eca..470b4b0 100644
  
    // ==========================================================================
 diff --git a/rtl/dpd_core_ctrl.sv b/rtl/dpd_core_ctrl.sv
-index 487ab1b..b6ce56a 100644
+index 487ab1b..44711f7 100644
 --- a/rtl/dpd_core_ctrl.sv
 +++ b/rtl/dpd_core_ctrl.sv
 @@ -11,7 +11,7 @@ module dpd_core_ctrl #(
@@ -88,7 +88,17 @@ index 487ab1b..b6ce56a 100644
        default:           register_value = '0;
      endcase
    end
-@@ -207,6 +212,7 @@ module dpd_core_ctrl #(
+@@ -198,6 +203,9 @@ module dpd_core_ctrl #(
+     endcase
+   end
+ 
++  // The response word and its error flag keep their values through a core
++  // reset. The APB side may already have seen the acknowledge and still take
++  // the word in the pclk cycles before it sees the reset.
+   always_ff @(posedge clk) begin
+     if (rst) begin
+       state            <= IDLE;
+@@ -207,16 +215,16 @@ module dpd_core_ctrl #(
        capture_start    <= 1'b0;
        capture_read     <= 1'b0;
        fifo_flags_clear <= '0;
@@ -96,7 +106,10 @@ index 487ab1b..b6ce56a 100644
        drain_count      <= '0;
        apply_index_held <= '0;
        write_bank       <= 1'b1;
-@@ -217,6 +223,7 @@ module dpd_core_ctrl #(
+-      rsp_data         <= '0;
+-      rsp_error        <= 1'b0;
+     end else begin
+       table_req        <= 1'b0;
        capture_start    <= 1'b0;
        capture_read     <= 1'b0;
        fifo_flags_clear <= '0;
@@ -104,7 +117,7 @@ index 487ab1b..b6ce56a 100644
  
        if (respond) begin
          state     <= IDLE;
-@@ -247,6 +254,7 @@ module dpd_core_ctrl #(
+@@ -247,6 +255,7 @@ module dpd_core_ctrl #(
              end
              CMD_STATUS_CLEAR: begin
                fifo_flags_clear <= command_data[9:6];
@@ -112,7 +125,7 @@ index 487ab1b..b6ce56a 100644
              end
              default: begin
                if (command_addr != REG_CAP_DATA) begin
-@@ -286,6 +294,20 @@ module dpd_core_ctrl #(
+@@ -286,6 +295,20 @@ module dpd_core_ctrl #(
      end
    end
  

@@ -9,8 +9,8 @@ design  = "build/dpd_eco/design.json"
 # ----------------------------------------------------------------------------
 [files]
 synth = "build/dpd_eco/1_synth.v"
-def   = "build/dpd_eco/8_final.def"
-gds   = "build/dpd_eco/8_final.gds"
+def   = "build/dpd_eco/6_final.def"
+gds   = "build/dpd_eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -73,3 +73,24 @@ reason = "command, configuration and table word are held while the request is hi
 scheme = "qualified"
 from   = ["u_core_ctrl.rsp_data*", "u_core_ctrl.rsp_error*", "u_core_ctrl.table_wdata*"]
 reason = "response data are held while the acknowledge is high and loaded in the APB domain on the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# Each patch plants a fault of the counter or of its address in the patched
+# RTL copy, and the clip run or the case checks must fail on it.
+[[fault]]
+patch = "eco/faults/clip_count_wraps.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/clip_clear_loses.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/clip_read_error.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/clip_write_to_core.patch"
+fails = "bench"
