@@ -183,3 +183,60 @@ still held for the fixed plan and are fixed in the Emory-DPD Specification.
        model uses the same rule.
      - ``capture``, with an apply during the capture that changes the band
        offsets, checked against the decimated streams of the model
+
+2 Release 1.1
+=============
+
+The plan of release 1.1, the clipping counter made as an ECO, had the same
+review. Its findings are listed below with the test or run that covers
+each. E-4 was found later by the release 1.1 testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 28 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - An APB read of 0x12C. The APB side mapped no register there, so the
+       access never reached the core and ended with ``pslverr`` and
+       ``prdata`` at 0.
+     - serious
+     - The APB side decodes 0x12C as a core read, a write there ends with an
+       error, and the unmapped range becomes 0x130 to 0x1FC.
+     - ``clip`` (reads of the count, writes with ``pslverr`` and the count
+       unchanged), ``tables`` (read-only and unmapped lists), faults
+       ``clip_read_error`` and ``clip_write_to_core``
+   * - E-2
+     - A write of 0x800 to STATUS_CLEAR at a count of 5. The core kept only
+       write-data bits 10:0, so the clear was lost. A new bit flop on a plain
+       ``clk`` leaf would load at every edge, where its group sits behind the
+       command clock gate.
+     - serious
+     - ``command_data`` is 12 bits wide, its bit 11 flop hangs on the leaf of
+       the command clock gate, and the APB side gains write-data bit 11,
+       which the release 1.0 netlist did not hold.
+     - ``clip`` (bit 11 alone, bits 9:6 alone, both), run ``eco_clip_count``
+       (clock of each new flop, equivalence with the patched RTL)
+   * - E-3
+     - The new flops stitched into the nearest chain. The shift check reads
+       each chain's length from the chain report, and the nearest chain to
+       the core control may be a ``pclk`` chain.
+     - minor
+     - Each new flop joins the nearest chain of its own clock, the chain
+       report is written anew for the ECO database, and the shift
+       simulation runs on the ECO netlist.
+     - Scan shift through every chain of the ECO netlist, run
+       ``eco_clip_count``
+   * - E-4
+     - A core reset 16 to 33 ns after the setup of a core read. The APB side
+       had seen the acknowledge and took the response word, which the core
+       reset had already cleared, so the read ended without ``pslverr`` and
+       returned 0. The fault is in release 1.0 as well.
+     - serious
+     - The response word and its error flag keep their values through a
+       core reset (Emory-DPD Specification, section 17.1).
+     - ``clip`` (core reset swept across a CLIP_COUNT read)

@@ -970,3 +970,43 @@ The path from ``clip`` to the counter crosses from the output stage to the
 core control logic in one 709 ps cycle. The flag leaves a flop, and the
 counter's increment is a 16-bit carry chain, so the path has the whole
 cycle less the wire.
+
+The release 1.1 bench found a fault of release 1.0 in the same response
+path. The core's response word and error flag were reset by the core reset,
+so a core reset in the pclk cycles after the APB side had seen the
+acknowledge, but before it saw the reset, let a core read end without
+``pslverr`` and return 0. Release 1.1 keeps both registers through a core
+reset, which gives the outcome of the Emory-DPD Interface, section 6.4. A
+register that only carries a response behind the acknowledge needs no reset
+(section 4).
+
+17.2 ECO
+--------
+
+The ECO starts from the release 1.0 final database and changes only what
+the patched RTL needs. The steps are listed below, each saving its
+database.
+
+=========  ====================================================================================
+Step       Action
+=========  ====================================================================================
+Netlist    The patched RTL is synthesized by the release's own script. Both netlists are
+           simulated over 2^20 random patterns of their registers, ports and macro outputs,
+           and every register, clock-gate enable and SRAM input whose next value differs is
+           an endpoint of the change. An endpoint takes c ? g : old through one AO22 where
+           its new function differs from the old one only where a new net c is 1 and there
+           equals a net g. Otherwise it takes its new cone from synthesis, cut wherever a
+           net of the release has the same function. Logic left without loads is removed.
+Placement  Each new cell goes to the nearest 2 um tile, near its logic, whose release wiring
+           on M2 to M4 lies in the lower part of the die's range, one cell a tile. Fill is
+           removed only there, and every release cell stays locked.
+Scan       New flops become SDFH scan flops and join the nearest chain of their own clock,
+           just ahead of a chain flop, whose scan enable net they take. The chain report is
+           written anew.
+Clock      Each new flop hangs on the nearest leaf of its RTL group's clock, behind the
+           same clock gate where the RTL has one.
+Routing    The nets whose pins changed, and the release's wires beside a new cell, are
+           routed again from their global routes.
+Repair     Setup and hold are repaired on extracted wires only where a touched path misses,
+           with the release's cells kept.
+=========  ====================================================================================
