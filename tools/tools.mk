@@ -38,3 +38,9 @@ run_equivalence = DESIGN=$(DESIGN) RTL_FILES="$(RTL)" \
                   tools/eqcheck.sh $(1) $(2)
 
 EQUIV_SCRIPT  = tools/eqcheck.sh tools/eqcheck.yaml
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Repair settings of the release 1.1 ECO, sourced by eco/final.tcl
+ECO_REPAIR_HOOK = tools/eco_repair.tcl
