@@ -172,7 +172,8 @@ check-floorplan:
 	@$(call unless_pending,check_floorplan,$(check_env) openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log)
 
 # The whole sign-off run on the GDS, then the project's own scripts on the
-# final DEF. Every part runs, and any failure fails the target.
+# final DEF, then the same for release 1.1, the ECO. Every part runs, and any
+# failure fails the target.
 FINAL_DEF    = $(BUILD)/6_final.def
 SIGNOFF_JOBS ?= 6
 final_env   = CHECK_DEF=$(FINAL_DEF) SDC_FUNC=$(SDC_FUNC)
@@ -180,6 +181,7 @@ final_env   = CHECK_DEF=$(FINAL_DEF) SDC_FUNC=$(SDC_FUNC)
 signoff: views
 	@echo "sign-off of $(DESIGN) on $(BUILD)/6_final.gds"
 	@status=0; \
+	$(MAKE) --no-print-directory release-1.0-check || status=1; \
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory route-check || status=1; \
@@ -189,7 +191,13 @@ signoff: views
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory vt-mix || status=1; \
+	$(MAKE) --no-print-directory eco-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
 	exit $$status
+
+# Release 1.0's final DEF and netlist, rebuilt from its unchanged sources, must
+# equal those of the release run, whose hashes runs/release_1_0.sha256 keeps.
+release-1.0-check: $(FINAL_DEF)
+	@sha256sum --check runs/release_1_0.sha256 && echo "release 1.0 rebuilt exactly"
 
 # The release: the same run under the release bars, with nothing open. Its
 # figures are compared with runs/signoff.csv, which a run of its own records
@@ -272,8 +280,12 @@ scan-shift:
 	@grep -Eq '^SCAN PASS' $(SCAN_DIR)/scan_shift.log && grep -E '^SCAN PASS' $(SCAN_DIR)/scan_shift.log || \
 	    { grep -E '^SCAN FAIL' $(SCAN_DIR)/scan_shift.log || tail -5 $(SCAN_DIR)/scan_shift.log; exit 1; }
 
+# CI also runs the release 1.1 bench on the patched RTL. The ECO's layout
+# stays out of CI, which would then pass 30 minutes (runs/release_1_1.rst).
 ci:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage
+	$(MAKE) eco-src
+	signoff run signoff/dpd_eco.toml --only design,bench
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) place-slack
@@ -291,7 +303,7 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
-.PHONY: eco-src eco-synth eco-patch eco-layout eco-final eco-gds eco-views eco-views-commit eco-route-check eco-check-floorplan eco-review-layout eco-clock-report eco-vt-mix eco-equivalence eco-scan-shift eco-xcheck eco-signoff xcheck scan-shift synth floorplan pdn place scan cts grt route recover eco route-check grt-check review-layout gds picture signoff clock-report vt-mix early place-slack check-floorplan equivalence ci views views-commit release clean FORCE
+.PHONY: release-1.0-check eco-except eco-src eco-synth eco-patch eco-layout eco-final eco-gds eco-views eco-views-commit eco-route-check eco-check-floorplan eco-review-layout eco-clock-report eco-vt-mix eco-equivalence eco-scan-shift eco-xcheck eco-signoff xcheck scan-shift synth floorplan pdn place scan cts grt route recover eco route-check grt-check review-layout gds picture signoff clock-report vt-mix early place-slack check-floorplan equivalence ci views views-commit release clean FORCE
 
 # ============================================================================
 # Release 1.1: the clipping counter as an ECO on the release 1.0 database
@@ -323,7 +335,8 @@ $(ECO_SRC)/.patched: $(BUILD)/.eco_src.hash
 $(ECO_RTL): $(ECO_SRC)/.patched ;
 
 eco_env = START_DB=$(BUILD)/6_final.odb ECO_PATCH=$(ECO)/patch.txt NETLIST=$(ECO)/1_synth.v \
-          SDC_FLOW=$(SDC_FLOW) SDC_FUNC=$(SDC_FUNC) OUT_DIR=$(ECO) REPORTS=$(ECO_REPORTS)
+          SDC_FLOW=$(SDC_FLOW) SDC_FUNC=$(SDC_FUNC) OUT_DIR=$(ECO) REPORTS=$(ECO_REPORTS) \
+          ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK)
 ECO_TCL = flow/corners.tcl eco/layout.tcl eco/netlist.tcl eco/place.tcl eco/scan.tcl flow/scan_swap.tcl flow/report_congestion.tcl
 
 $(eval $(call stage_hash,eco_synth,$(ECO_RTL) $(SDC_FLOW) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk flow/config.mk))
@@ -360,7 +373,7 @@ $(ECO)/7_5_route.odb: $(BUILD)/.eco_layout.hash
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	@time $(eco_env) $(call run_layout,eco/layout.tcl) 2>&1 | tee $(ECO_LOGS)/7_layout.log
 
-$(eval $(call stage_hash,eco_final,$(BUILD)/.eco_layout.hash eco/final.tcl $(SDC_FLOW) $(SDC_FUNC) $(LAYOUT_TCL) $(TIMING_TCL)))
+$(eval $(call stage_hash,eco_final,$(BUILD)/.eco_layout.hash eco/final.tcl $(ECO_REPAIR_HOOK) $(SDC_FLOW) $(SDC_FUNC) $(LAYOUT_TCL) $(TIMING_TCL)))
 $(eval $(call stage_hash,eco_gds,$(ECO)/6_final.def flow/merge_gds.py flow/config.mk))
 
 # Timing on extracted wires, repair of the touched paths, final database
@@ -395,7 +408,7 @@ eco-views: $(ECO)/6_final.gds
 	@cp $(ECO)/6_final.gds $(ECO_VIEW_DIR)/dpd.gds
 	@cp $(ECO)/6_final.v $(ECO_VIEW_DIR)/dpd.v
 	@cp $(ECO)/6_final.spef $(ECO_VIEW_DIR)/dpd.spef
-	@python3 scripts/vt_mix.py $(ECO)/6_final.def > $(ECO_VIEW_DIR)/dpd_vt_mix.txt
+	@python3 scripts/eco_vt_mix.py $(FINAL_DEF) $(ECO)/6_final.def > $(ECO_VIEW_DIR)/dpd_vt_mix.txt
 	@python3 scripts/mark_views.py $(addprefix $(ECO_VIEW_DIR)/,$(TEXT_VIEWS))
 	@for view in $(addprefix $(ECO_VIEW_DIR)/,$(TEXT_VIEWS)); do \
 	    sed -i '1s|generated by make views from the routed dpd block, do not edit|$(ECO_HEADER)|' $$view; \
@@ -479,3 +492,8 @@ eco-signoff: eco-views
 	$(MAKE) --no-print-directory eco-clock-report || status=1; \
 	$(MAKE) --no-print-directory eco-vt-mix || status=1; \
 	exit $$status
+
+# The [frozen] exception list of signoff/dpd_eco.toml: the release cells that
+# the patch removes, as its remove lines name them
+eco-except: $(ECO)/patch.txt
+	@awk '$$1 == "remove" { printf "%s\"%s\"", (n++ ? ", " : ""), $$2 } END { print "" }' $(ECO)/patch.txt | fold -s -w 100

@@ -37,12 +37,48 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 set new_cells [dict create]
+set near {}
 set patch [open $::env(ECO_PATCH)]
 while {[gets $patch line] >= 0} {
     set fields [split $line " "]
-    if {[lindex $fields 0] eq "inst"} { dict set new_cells [lindex $fields 1] 1 }
+    switch -- [lindex $fields 0] {
+        inst   { dict set new_cells [lindex $fields 1] 1; lappend near [lindex $fields 1] }
+        stitch { lappend near [lindex $fields 2] }
+    }
 }
 close $patch
+
+# Fill is removed only in a 7 um window around each new cell and each flop
+# that a new flop now feeds in its chain, so that repair finds rows there.
+proc remove_fill_near {names} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set bins [dict create]
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        lassign [$inst getLocation] x y
+        set x [expr {int(floor($x / double($dbu)))}]
+        set y [expr {int(floor($y / double($dbu)))}]
+        for {set bin_x [expr {$x - 3}]} {$bin_x <= $x + 3} {incr bin_x} {
+            for {set bin_y [expr {$y - 3}]} {$bin_y <= $y + 3} {incr bin_y} {
+                dict set bins $bin_x,$bin_y 1
+            }
+        }
+    }
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isFiller]} continue
+        set box [$inst getBBox]
+        set bin_x [expr {int(floor(([$box xMin] + [$box xMax]) / 2.0 / $dbu))}]
+        set bin_y [expr {int(floor(([$box yMin] + [$box yMax]) / 2.0 / $dbu))}]
+        if {[dict exists $bins $bin_x,$bin_y]} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    return $removed
+}
 
 set setup_wns [worst_slack -max -scene slow]
 set hold_wns  [worst_slack -min -scene fast]
@@ -55,30 +91,20 @@ if {$setup_wns < $eco_setup_margin || $hold_wns < $eco_hold_margin} {
     }
     set_dont_touch [get_cells $frozen]
     global_route -start_incremental
+    puts "eco: [remove_fill_near $near] fill cells removed for repair"
+    source $::env(ECO_REPAIR_HOOK)
+    repair_design
+    repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
     unset_dont_touch [get_cells $frozen]
 
-    # Fill is removed only around the cells that repair added.
-    set bins [dict create]
+    # Cells that repair added may lie beyond the windows.
+    set added_cells {}
     foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]]} continue
-        lassign [$inst getLocation] x y
-        set x [expr {$x / double([$block getDefUnits])}]
-        set y [expr {$y / double([$block getDefUnits])}]
-        for {set bin_x [expr {int(floor($x)) - 3}]} {$bin_x <= int(floor($x)) + 3} {incr bin_x} {
-            for {set bin_y [expr {int(floor($y)) - 3}]} {$bin_y <= int(floor($y)) + 3} {incr bin_y} {
-                dict set bins $bin_x,$bin_y 1
-            }
-        }
+        if {![dict exists $before [$inst getName]]} { lappend added_cells [$inst getName] }
     }
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isFiller]} continue
-        set box [$inst getBBox]
-        set bin_x [expr {int(floor(([$box xMin] + [$box xMax]) / 2.0 / [$block getDefUnits]))}]
-        set bin_y [expr {int(floor(([$box yMin] + [$box yMax]) / 2.0 / [$block getDefUnits]))}]
-        if {[dict exists $bins $bin_x,$bin_y]} { odb::dbInst_destroy $inst }
-    }
+    puts "eco: [remove_fill_near $added_cells] more fill cells removed"
 
     set locked {}
     foreach inst [$block getInsts] {

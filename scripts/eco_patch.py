@@ -446,7 +446,9 @@ def main():
     parser.add_argument('--chains', required=True, help='chain report of the routed database')
     parser.add_argument('--lef', nargs='+', required=True, help='cell LEFs, for the cell areas')
     parser.add_argument('--tile', type=float, default=2.0, help='tile of the room map, um')
-    parser.add_argument('--room', type=float, default=0.3,
+    parser.add_argument('--leaf-sinks', type=int, default=3, help='new registers a clock leaf may take')
+    parser.add_argument('--per-tile', type=int, default=40, help='new cells a tile may take')
+    parser.add_argument('--room', type=float, default=1.0,
                         help='routing demand a new cell may meet, as a quantile of the tiles that hold cells')
     parser.add_argument('--out', required=True)
     parser.add_argument('--chains-out', required=True, help='chain report after the patch')
@@ -786,10 +788,14 @@ def main():
             net = inputs[0]
         fail(f'clock loop at {net}')
 
+    # A leaf is a clock net that feeds registers or clock gates alone. A net
+    # that also feeds tree buffers would move every arrival below them.
     leaves = defaultdict(list)
     for name, (master, connections) in old.instances.items():
         if old.kind(name) in ('flop', 'gate') and 'CLK' in connections:
-            leaves[clock_root(old, connections['CLK'])].append(connections['CLK'])
+            net = connections['CLK']
+            if all(old.kind(load) in ('flop', 'gate', 'macro') for load, _ in old.loads[net]):
+                leaves[clock_root(old, net)].append(net)
 
     # ------------------------------------------------------------------------
     # Places: each new cell goes beside the existing cells that it joins
@@ -832,15 +838,14 @@ def main():
             if points:
                 targets[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
-    # Each new cell then moves to the nearest free tile whose routed length
-    # lies below the quantile and whose fill has room for it, one cell a tile,
-    # so that the new pins do not land where the release's routing is densest.
+    # Each new cell then takes the nearest tile whose fill has room for it,
+    # first among the tiles whose routed length lies under the quantile.
     free, demand = read_room(args.def_file, args.tile)
     sizes = read_sizes(args.lef)
     used = sorted(demand[key] for key in free)
-    limits = [used[int(share * (len(used) - 1))] for share in (args.room, 0.5, 0.7, 0.9, 1.0)]
+    limits = sorted({used[int(args.room * (len(used) - 1))], used[-1]})
     order = sorted(members, key=lambda name: (name not in registers, name))
-    occupied = set()
+    occupied = defaultdict(int)
     for name in order:
         if name not in targets:
             continue
@@ -856,7 +861,7 @@ def main():
                         if max(abs(dx), abs(dy)) != radius:
                             continue
                         key = (home[0] + dx, home[1] + dy)
-                        if key not in occupied and free.get(key, 0.0) >= area and demand.get(key, 0.0) <= limit:
+                        if occupied[key] < args.per_tile and free.get(key, 0.0) >= area and demand.get(key, 0.0) <= limit:
                             score = math.hypot(dx, dy)
                             if best is None or score < best[0]:
                                 best = (score, key)
@@ -868,11 +873,12 @@ def main():
             fail(f'no room for {name} within {16 * args.tile} um')
         key = best[1]
         free[key] -= area
-        occupied.add(key)
+        occupied[key] += 1
         targets[name] = ((key[0] + 0.5) * args.tile, (key[1] + 0.5) * args.tile)
 
     clocks = {}
-    for name, (master, pins, clock_net) in registers.items():
+    leaf_load = defaultdict(int)
+    for name, (master, pins, clock_net) in sorted(registers.items()):
         root = clock_root(new, clock_net)
         if root[0] == 'port':
             key = ('port', root[1])
@@ -890,7 +896,12 @@ def main():
             if driver is None or driver[0] not in locations or target is None:
                 return math.inf
             return distance(locations[driver[0]], target)
-        clocks[name] = (min(sorted(candidates), key=leaf_distance), key)
+        # A few new sinks a leaf at most, so that no leaf slows much for the
+        # registers that it already clocks.
+        open_leaves = [net for net in sorted(candidates) if leaf_load[net] < args.leaf_sinks] or sorted(candidates)
+        leaf = min(open_leaves, key=leaf_distance)
+        leaf_load[leaf] += 1
+        clocks[name] = (leaf, key)
 
     # ------------------------------------------------------------------------
     # Scan: each new register goes into the nearest chain of its own clock
