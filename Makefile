@@ -340,7 +340,7 @@ eco_env = START_DB=$(BUILD)/6_final.odb ECO_PATCH=$(ECO)/patch.txt NETLIST=$(ECO
 ECO_TCL = flow/corners.tcl eco/layout.tcl eco/netlist.tcl eco/place.tcl eco/scan.tcl flow/scan_swap.tcl flow/report_congestion.tcl
 
 $(eval $(call stage_hash,eco_synth,$(ECO_RTL) $(SDC_FLOW) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk flow/config.mk))
-$(eval $(call stage_hash,eco_patch,$(ECO)/1_synth.v $(BUILD)/6_final.v $(BUILD)/6_final.def $(CHAINS) scripts/eco_patch.py))
+$(eval $(call stage_hash,eco_patch,$(ECO)/1_synth.v $(BUILD)/6_final.v $(BUILD)/6_final.def $(CHAINS) scripts/eco_patch.py eco/copy_whole.txt))
 $(eval $(call stage_hash,eco_layout,$(ECO)/patch.txt $(BUILD)/6_final.def $(LAYOUT_TCL) flow/rc.tcl $(ECO_TCL)))
 
 # Synthesis of the patched RTL, by the release's own script
@@ -361,7 +361,7 @@ eco-patch: $(ECO)/patch.txt
 $(ECO)/patch.txt: $(BUILD)/.eco_patch.hash
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	@python3 scripts/eco_patch.py --old $(BUILD)/6_final.v --new $(ECO)/1_synth.v --def $(BUILD)/6_final.def \
-	    --liberty $(ECO_LIBS) --lef $(CELL_LEFS) --hold scan_en=0 --width 1048576 --chains $(CHAINS) \
+	    --liberty $(ECO_LIBS) --lef $(CELL_LEFS) --hold scan_en=0 --width 1048576 --chains $(CHAINS) --whole eco/copy_whole.txt \
 	    --out $(ECO)/patch.txt.new --chains-out $(ECO_REPORTS)/7_3_scan_chains.txt \
 	    --report $(ECO_REPORTS)/7_0_patch.txt 2>&1 | tee $(ECO_LOGS)/7_0_patch.log
 	@mv $(ECO)/patch.txt.new $@
@@ -496,4 +496,4 @@ eco-signoff: eco-views
 # The [frozen] exception list of signoff/dpd_eco.toml: the release cells that
 # the patch removes, as its remove lines name them
 eco-except: $(ECO)/patch.txt
-	@awk '$$1 == "remove" { printf "%s\"%s\"", (n++ ? ", " : ""), $$2 } END { print "" }' $(ECO)/patch.txt | fold -s -w 100
+	@awk '$$1 == "remove" { gsub(/\\/, "", $$2); printf "%s\"%s\"", (n++ ? ", " : ""), $$2 } END { print "" }' $(ECO)/patch.txt | fold -s -w 100

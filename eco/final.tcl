@@ -33,8 +33,10 @@ report_stage_timing 7_6_repair_before
 # The release's cells keep their masters and places, so that repair can only
 # size the new cells or add buffers, and only where a path misses.
 set before [dict create]
+set places [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
 }
 set new_cells [dict create]
 set near {}
@@ -99,6 +101,22 @@ if {$setup_wns < $eco_setup_margin || $hold_wns < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin
     unset_dont_touch [get_cells $frozen]
 
+    # Repair shifts a few neighbours by a site or two to seat its buffers. The
+    # release cells go back, and only the new cells give way.
+    set restored 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $places $name] || [[$inst getMaster] isFiller]} continue
+        lassign [dict get $places $name] x y orient
+        lassign [$inst getLocation] now_x now_y
+        if {$now_x != $x || $now_y != $y || [$inst getOrient] ne $orient} {
+            $inst setLocation $x $y
+            $inst setOrient $orient
+            incr restored
+        }
+    }
+    puts "eco: $restored release cells put back in place"
+
     # Cells that repair added may lie beyond the windows.
     set added_cells {}
     foreach inst [$block getInsts] {
@@ -108,7 +126,8 @@ if {$setup_wns < $eco_setup_margin || $hold_wns < $eco_hold_margin} {
 
     set locked {}
     foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        set name [$inst getName]
+        if {[dict exists $before $name] && ![dict exists $new_cells $name] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
