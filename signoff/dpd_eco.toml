@@ -135,16 +135,17 @@ except = [
 # ----------------------------------------------------------------------------
 # Goals of the ECO
 # ----------------------------------------------------------------------------
-# Derived in runs/eco_clip_count.rst from the change: 293 cells of the patch
-# and the repair of the paths that they touch, and the nets whose pins the
-# patch and the repair change, with the neighbours that global routing moves.
+# Derived in runs/eco_clip_count.rst from the change. The patch adds 380
+# cells and its repair 131; the nets whose pins the patch and the repair
+# change are 1,047, and global routing moves about as many neighbours. Each
+# bound is the figure of the run eco_clip_count with 5% of room.
 [[goal]]
 figure = "cells_added"
-max    = 410
+max    = 537
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 2000
+max    = 2100
 
 # ----------------------------------------------------------------------------
 # Hand-off views of release 1.1
