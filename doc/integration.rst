@@ -297,3 +297,34 @@ The views have the limits below, each of which the chip team must allow for.
   no layout.
 - The block's drop figure feeds every M9 strap over its whole length, as
   section 4 says.
+
+11 Release 1.1
+==============
+
+Release 1.1 adds the CLIP_COUNT register (Emory-DPD Interface, section 8)
+as an ECO on the release 1.0 layout, and keeps the response word of core
+reads through a core reset (design review E-4). Its views stand in
+``views_1_1/``, built by ``make eco-views`` from the ECO database. The
+changes for the chip are listed below.
+
+=========================  ==========================================================================
+Item                       Release 1.1 against release 1.0
+=========================  ==========================================================================
+Registers                  CLIP_COUNT at 0x12C, STATUS_CLEAR bit 11; 0x130 to 0x1FC unmapped
+Pins, pin order, layers    unchanged; ``views_1_1/dpd.lef`` equals ``views/dpd.lef`` but for its first
+                           line
+Outline, keep-out, grid    unchanged, as are the M9 supply pins and the layers blocked
+Port budgets               unchanged. The SDCs give the same figures and differ only in the register
+                           that names the mean clock arrival (``-reference_pin``), since the new flops
+                           moved the arrivals of some leaves.
+Timing models              the Liberty views of the three corners are written anew; their arcs move by
+                           the small shifts of the port registers' clock arrivals
+Scan                       the 20 new flops lengthen chains 10 (clk, 17 flops, to 351), 23 and 27
+                           (clk, 1 each, to 336) and 31 (pclk, 1, to 251); every chain stays within
+                           600 flops, and the test program's chain table must take the new lengths
+Power and leakage          403 more standard cells (83,589), an increase of 0.5%
+=========================  ==========================================================================
+
+Software that backs off the gain tables reads CLIP_COUNT, which holds at
+0xFFFF, and clears it by writing 0x800 to STATUS_CLEAR. A write of 0xBC0
+clears it together with the four FIFO flags.

@@ -997,16 +997,17 @@ Netlist    The patched RTL is synthesized by the release's own script. Both netl
            its new function differs from the old one only where a new net c is 1 and there
            equals a net g. Otherwise it takes its new cone from synthesis, cut wherever a
            net of the release has the same function. Logic left without loads is removed.
-Placement  Each new cell goes to the nearest 2 um tile, near its logic, whose release wiring
-           on M2 to M4 lies in the lower part of the die's range, one cell a tile. Fill is
-           removed only there, and every release cell stays locked.
+Placement  Each new cell goes to the nearest 2 um tile, next to its logic, whose fill has
+           room for it. Fill is removed only there, and every release cell stays locked.
 Scan       New flops become SDFH scan flops and join the nearest chain of their own clock,
            just ahead of a chain flop, whose scan enable net they take. The chain report is
            written anew.
 Clock      Each new flop hangs on the nearest leaf of its RTL group's clock, behind the
-           same clock gate where the RTL has one.
-Routing    The nets whose pins changed, and the release's wires beside a new cell, are
-           routed again from their global routes.
-Repair     Setup and hold are repaired on extracted wires only where a touched path misses,
-           with the release's cells kept.
+           same clock gate where the RTL has one, and no leaf takes more than three. A
+           leaf is a net that feeds registers alone, so that no tree buffer moves.
+Routing    The nets whose pins changed are routed again, incrementally, with the timing
+           of both corners loaded, since both routers work by slack.
+Repair     Setup and hold are repaired on extracted wires only where a path misses, with
+           every release cell kept as it is, so that only new cells are sized and only
+           buffers are added. Fill is removed only around them.
 =========  ====================================================================================
