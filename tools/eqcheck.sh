@@ -9,7 +9,10 @@ set -euo pipefail
 netlist=$1
 work=$(realpath -m "$2")
 root=$(pwd)
-synth_dir=$(realpath "$(dirname "$netlist")")/synth
+# Structure hints come from the synthesis beside the netlist, or from the
+# folder that EQUIV_SYNTH_DIR names: the ECO netlist is the release 1.0
+# netlist with a patch, so the release's own hints fit most of it.
+synth_dir=${EQUIV_SYNTH_DIR:-$(realpath "$(dirname "$netlist")")/synth}
 
 rm -rf "$work"
 mkdir -p "$work/in"
