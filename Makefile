@@ -465,7 +465,7 @@ eco-vt-mix: $(ECO_DEF)
 eco-equivalence: RTL = $(patsubst %,$(ECO_SRC)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 eco-equivalence: $(ECO_DEF)
 	@echo "equivalence of $(ECO)/6_final.v with the patched RTL"
-	@$(call run_equivalence,$(ECO)/6_final.v,$(ECO)/equivalence) 2>&1 | tee $(ECO_LOGS)/equivalence.log
+	@$(call unless_pending,eco_equivalence,EQUIV_SYNTH_DIR=$(realpath $(BUILD))/synth $(call run_equivalence,$(ECO)/6_final.v,$(ECO)/equivalence) 2>&1 | tee $(ECO_LOGS)/equivalence.log)
 
 eco-scan-shift: $(ECO_DEF)
 	@$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO)/6_final.v CHAINS=$(ECO_REPORTS)/7_3_scan_chains.txt SCAN_DIR=$(ECO)/scan_shift

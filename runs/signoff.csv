@@ -14,3 +14,18 @@ dpd,setup_slack_ns,0.009838
 dpd,synth_cells,73295
 dpd,timed_endpoints,46066
 dpd,wire_length_um,656066
+dpd_eco,bench_composite_msps,1253.6
+dpd_eco,bench_cycles,9001
+dpd_eco,cell_area_um2,11901.8
+dpd_eco,core_area_um2,36093.4
+dpd_eco,die_area_um2,37760.7
+dpd_eco,excepted_endpoints,2452
+dpd_eco,exceptions,16
+dpd_eco,hold_slack_ns,0.013672
+dpd_eco,max_delays_ns,0.709
+dpd_eco,period_ns,0.709
+dpd_eco,power_mw,117.646
+dpd_eco,setup_slack_ns,0.009797
+dpd_eco,synth_cells,75314
+dpd_eco,timed_endpoints,46146
+dpd_eco,wire_length_um,663086
