@@ -205,6 +205,14 @@ extracted layout, where the others give the router's.
      - 2
      - 0
      - 24,159
+   * - ``eco_clip_count``
+     - Release 1.1 ECO, whole sign-off run
+     - 9.8
+     - 0.0
+     - 13.7
+     - 175
+     - 0
+     - 24,202
 
 The records are ``runs/layout_first_route.rst`` for the first two rows and
 ``runs/signoff_first.rst`` for the third, all at K = 6. The last row is the
@@ -225,4 +233,8 @@ fenced at global placement and the route adjustments derived from the
 straps: the first gives the router's figures at the end of the grt stage,
 the second the whole run on the layout whose ECO also sizes up slow clock
 buffers. The row ``release_1_0`` (``runs/release_1_0.rst``) is the release
-run of a clean clone under the release bars, with the same figures.
+run of a clean clone under the release bars, with the same figures. The row
+``eco_clip_count`` (``runs/eco_clip_count.rst``) is release 1.1, the
+clipping counter made as an ECO on the release 1.0 database; its overflow
+is that of the ECO's incremental global route, in the channel beside the
+new core control logic.
