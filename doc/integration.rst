@@ -317,8 +317,9 @@ Outline, keep-out, grid    unchanged, as are the M9 supply pins and the layers b
 Port budgets               unchanged. The SDCs give the same figures and differ only in the register
                            that names the mean clock arrival (``-reference_pin``), since the new flops
                            moved the arrivals of some leaves.
-Timing models              the Liberty views of the three corners are written anew; their arcs move by
-                           the small shifts of the port registers' clock arrivals
+Timing models              the Liberty views of the three corners are written anew from the ECO
+                           database, where the new flops moved the clock arrivals of some leaves; port
+                           skew is 28.3 ps against 27.1 ps in release 1.0 (run ``eco_clip_count``)
 Scan                       the 20 new flops lengthen chains 10 (clk, 17 flops, to 351), 23 and 27
                            (clk, 1 each, to 336) and 31 (pclk, 1, to 251); every chain stays within
                            600 flops, and the test program's chain table must take the new lengths
