@@ -5,7 +5,12 @@ ECO Clip Count
 The run ``eco_clip_count`` is release 1.1: the clipping counter CLIP_COUNT
 and the response-word fix (design review E-4), made as an ECO on the release
 1.0 final database by ``make eco-final`` and signed off by
-``signoff run signoff/dpd_eco.toml``. The sources are release 1.0's with the
+``signoff run signoff/dpd_eco.toml --record``, which ended as below.
+
+::
+
+    SIGNOFF PASS dpd_eco: 31 passed; not applicable: antenna, levels, record
+ The sources are release 1.0's with the
 patches of ``eco/`` applied to a copy in ``build/dpd_eco/src``. Figures are
 those of the commit titled "Integration notes gain a release 1.1 section
 ...", whose ECO stages are those of the release 1.1 run
@@ -190,8 +195,14 @@ and pass; a planted fault of that kind passed.
 7. Not run or open
 ==================
 
-The project's equivalence check (eqcheck of the ECO netlist against the
-patched RTL) ended without an answer after 780 s, exit 2, which counts as a
-failure; the sign-off command's ``equiv`` (against the resynthesized RTL) and
-``rtl`` (against the patched RTL) checks passed. A second mutant draw was
-not run.
+The project's equivalence check, eqcheck of the ECO netlist against the
+patched RTL, ended without an answer (exit 2), which counts as a failure:
+after 780 s with the structure hints of the ECO's own synthesis, and after
+600 s with those of the release's synthesis. Both times it found no
+relation between 62 registers of the reference and the output stage's
+registers. The sign-off command's ``equiv`` (register by register against
+the resynthesized RTL) and ``rtl`` (against the patched RTL) checks passed,
+and every bench run passed on the ECO netlist. The item stays listed as
+``eco_equivalence``. The first whole run failed ``rebuilt`` only because the
+views were copied into ``views_1_1/`` while it ran; the recording run passed
+it. A second mutant draw was not run.
