@@ -213,6 +213,14 @@ extracted layout, where the others give the router's.
      - 175
      - 0
      - 24,202
+   * - ``release_1_1``
+     - Release run of both releases, clean clone
+     - 9.8
+     - 0.0
+     - 13.7
+     - 175
+     - 0
+     - 24,202
 
 The records are ``runs/layout_first_route.rst`` for the first two rows and
 ``runs/signoff_first.rst`` for the third, all at K = 6. The last row is the
@@ -237,4 +245,6 @@ run of a clean clone under the release bars, with the same figures. The row
 ``eco_clip_count`` (``runs/eco_clip_count.rst``) is release 1.1, the
 clipping counter made as an ECO on the release 1.0 database; its overflow
 is that of the ECO's incremental global route, in the channel beside the
-new core control logic.
+new core control logic. The row ``release_1_1`` (``runs/release_1_1.rst``)
+is the release run of a clean clone that rebuilt release 1.0 exactly and
+signed off both releases.
