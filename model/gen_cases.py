@@ -1259,9 +1259,30 @@ def case_edge_ties(num_taps):
     return case
 
 
+def case_full_rate(num_taps):
+    rng = Random(0xF1_4A7E)
+    pairs = 2000
+    words = 64
+    first = model.Config(band_ctrl=3, freq_a=0x0624DD, freq_b=0xF9DB23, env_shift=27,
+                         coef1=complex_word(-655, 410), coef2=complex_word(328, -492),
+                         obs_delay=3, cap_words=words)
+    second = model.Config(band_ctrl=3, freq_a=0x07AE14, freq_b=0xF851EC, env_shift=26,
+                          coef1=complex_word(-590, 520), coef2=complex_word(410, -380),
+                          obs_delay=4, cap_words=words)
+    case = Case("full_rate", pairs, first,
+                random_samples(rng, pairs, 32768), random_samples(rng, pairs, 32768),
+                random_samples(rng, obs_length(pairs, first, second), 32768),
+                predistortion_tables(rng, num_taps, (0, 1)),
+                second=second, swap=True, pair_low=1000, candidates=8)
+    case.notes.append("full-rate workload: full-scale random data on both bands and on obs")
+    case.notes.append("the mid-run apply changes offsets, shift, coefficients, OBS_DELAY and bank")
+    case.notes.append("capture W = %d, started before the apply and running through it" % words)
+    return case
+
+
 CASES = (case_basic, case_fullscale, case_saturate, case_lost_b, case_disabled_b,
          case_apply, case_capture, case_tables, case_reset_start, case_ties, case_tx_ties,
-         case_edge_ties)
+         case_edge_ties, case_full_rate)
 
 
 # ============================================================================
