@@ -81,8 +81,10 @@ are sticky until STATUS_CLEAR or a core reset. There is no back-pressure.
 
 An observation sample is taken at each ``clk`` edge at which ``obs_valid``
 is 1, at any rate up to one a cycle. Observation samples are never dropped.
-Each one advances OBS_COUNT, and the decimated sample d_b(m) of each band is
-produced when sample 4m + 3 arrives. The observation path has no latency
+Each one advances OBS_COUNT at the edge after the one that takes it, so a
+core read sampled at edge H (section 5.1) counts the samples taken at edges
+up to H - 2. The decimated sample d_b(m) of each band is produced when
+sample 4m + 3 arrives. The observation path has no latency
 that the ports can see, because capture stores it by sample index.
 
 3.3 DAC Output

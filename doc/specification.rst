@@ -857,7 +857,10 @@ with gains and coefficients that leave about half the outputs on a tie) and
 ``edge_ties`` (band and observation samples near full scale on rounding
 ties at every rounding point of both paths, before and after a mid-run
 apply that moves both offsets, changes the coefficients and swaps the bank,
-with a capture of W = 128).
+with a capture of W = 128) and ``full_rate`` (the full-rate workload, about
+2,000 pairs of full-scale data with both banks loaded, a mid-run apply that
+changes offsets, shift, coefficients, OBS_DELAY and the bank, and a capture
+of W = 64).
 Each is made for the default ``NUM_TAPS`` of ``rtl/dpd.sv``.
 
 15.2 Testbench
@@ -876,8 +879,11 @@ Run              What it covers
 ===============  ===============================================================================================
 ``workload``     both bands at one sample every 4.5 cycles on average with full-scale data (``fullscale``),
                  printing ``FIGURE composite_msps``, which must be at least 1,228.8
-``fullrate``     each band at one sample every 4 cycles, so a composite sample in every cycle
-``skew``         band B skewed 0 to 8 cycles against band A, 4- and 5-cycle spacing, a 3-cycle gap, ``lost_b``
+``fullrate``     full-rate workload: each band at one sample every 4 cycles, so a composite sample in every
+                 cycle (``full_rate``), with a capture and a mid-run apply with a bank swap, no gap in
+                 ``dac_valid``, printing ``FIGURE full_rate_msps``, which must be one sample per ``clk`` period
+``skew``         band B skewed 0 to 8 cycles against band A, 4- and 5-cycle spacing, a 3-cycle gap, skews of
+                 0, 3 and -2 at 4-cycle spacing, ``lost_b``
 ``disabled``     band B disabled (``disabled_b``) and output saturation (``saturate``)
 ``overrun``      band B stopped, overrun and underrun flags, ``irq``, STATUS_CLEAR
 ``apply``        mid-traffic apply with a bank swap at each cycle offset of a band period, checked on both
@@ -898,7 +904,9 @@ Run              What it covers
 ===============  ===============================================================================================
 
 The workload at 4.5 cycles a band sample gives 4 / (4.5 x 0.709 ns) =
-1,253.7 MS/s at the DAC port, 2% above the radio's rate. The measured
+1,253.7 MS/s at the DAC port, 2% above the radio's rate. The full-rate
+workload gives one sample a cycle, 1 / 0.709 ns = 1,410.4 MS/s. Every run
+takes its timing from ``+period_ns`` and passes at 0.678 ns as well. The measured
 figure is given in ``runs/``. The testbench runs in Verilator under the
 sign-off command and in the four-state simulator.
 

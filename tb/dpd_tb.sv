@@ -9,8 +9,8 @@ module dpd_tb;
   // ==========================================================================
   localparam int MAX_PAIRS   = 4096;
   localparam int MAX_OBS     = 16384;
-  localparam int MAX_DAC     = 32768;
-  localparam int MAX_DEC     = 8192;
+  localparam int MAX_DAC     = 65536;
+  localparam int MAX_DEC     = 16384;
   localparam int MAX_TABLE   = 4096;
   localparam int MAX_OUT     = 16384;
   localparam int MAX_SHOWN   = 6;
@@ -191,6 +191,8 @@ module dpd_tb;
   real     pclk_phase_ns = 3.217;
   real     clk_high_ns   = 0.354;
   real     clk_low_ns    = 0.355;
+  longint  clk_period_ps = 709;
+  longint  pclk_phase_ps = 3217;
   longint  cycle         = 0;
   longint  pcycle        = 0;
   realtime clk_rise_at   = 0.0;
@@ -201,6 +203,7 @@ module dpd_tb;
     int total_ps;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.709;
     total_ps    = int'(period_ns * 1000.0);
+    clk_period_ps = total_ps;
     clk_high_ns = (total_ps / 2) / 1000.0;
     clk_low_ns  = (total_ps - total_ps / 2) / 1000.0;
     #(0.5);
@@ -216,6 +219,7 @@ module dpd_tb;
   // simulator shows the values that the edge will see.
   initial begin : apb_clock
     if (!$value$plusargs("pclk_phase=%f", pclk_phase_ns)) pclk_phase_ns = 3.217;
+    pclk_phase_ps = longint'($rtoi(pclk_phase_ns * 1000.0 + 0.5));
     #(pclk_phase_ns);
     forever begin
       pclk = 1'b1;
@@ -781,6 +785,41 @@ module dpd_tb;
     apb_free_at = $realtime;
   endtask
 
+  // Edge n of clk rises at 0.5 ns + (n - 1) periods, and pclk falls at its
+  // phase + 5 ns + m x 10 ns. $realtime goes through a variable, since
+  // $rtoi in Verilator 5 reads it as an integer.
+  function automatic longint now_ps();
+    realtime now = $realtime;
+    return longint'($rtoi(now * 1000.0 + 0.5));
+  endfunction
+
+  function automatic longint fall_ps(longint m);
+    return pclk_phase_ps + 5000 + 10000 * m;
+  endfunction
+
+  function automatic longint edge_at_ps(longint clk_edge);
+    return 500 + (clk_edge - 1) * clk_period_ps;
+  endfunction
+
+  function automatic longint edge_after_ps(longint t_ps);
+    return t_ps < 500 ? 1 : (t_ps - 500) / clk_period_ps + 2;
+  endfunction
+
+  // Traffic start at or after `base` for which the first falling pclk edge
+  // with cycle >= start + lead is already at the wanted phase. Without it
+  // align_apb waits for the phase to drift round, which at some periods
+  // takes twenty pclk cycles and carries an apply out of its case window.
+  function automatic longint phase_start(longint base, longint lead, int period, int offset);
+    longint m = (now_ps() - pclk_phase_ps - 5000) / 10000 + 1;
+    for (longint start = base; start < base + 4 * period; start++) begin
+      longint fall = m;
+      while (edge_after_ps(fall_ps(fall)) - 1 < start + lead) fall++;
+      if ((edge_after_ps(fall_ps(fall)) - 1 - start) % period == offset) return start;
+    end
+    error("bench: no traffic start puts a pclk edge at the wanted phase");
+    return base;
+  endfunction
+
   // ==========================================================================
   // Bench copies of the DUT state
   // ==========================================================================
@@ -1211,28 +1250,71 @@ module dpd_tb;
   endtask
 
   // ==========================================================================
-  // Test: full rate
+  // Test: full-rate workload
   // ==========================================================================
+  // Both bands every 4 cycles, so the composite register takes a sample at
+  // every edge. The capture starts about 100 pairs ahead of the apply and
+  // runs through it.
+  localparam int FULL_RATE_CAPTURE_LEAD = 100;
+
   task automatic test_fullrate();
+    int          named, stream, start;
+    longint      origin, setup, done;
+    logic [31:0] data;
+    real         msps, bound;
     power_up(60.0);
-    start_case("basic");
+    start_case("full_rate");
+    cap_words = cfg_word(0, 7) == 0 ? 256 : cfg_word(0, 7);
+    cap_delay = cfg_word(0, 6) & 32'hFFFF;
+    if (!case_swap || n_cand < 2) error("bench: case full_rate has no mid-run apply with a swap");
+    wr(REG_IRQ_ENABLE, 32'h6);
 
-    group("fullrate aligned bands");
-    run_stream("fullrate skew 0", n_pairs, PACE_4, PACE_4, 0, -1, -1, -1, 1'b1);
+    group("full-rate stream with a capture and an apply");
+    stage_config(8);
+    seg_start();
+    origin = phase_start(cycle + 8, 4 * apply_lead(), 4, 0);
+    plan_pairs(0, n_pairs, origin, PACE_4, PACE_4, 1, -1, -1, -1, seg_enable, OBS_TAIL);
+    align_apb(origin + 4 * (p_lo - FULL_RATE_CAPTURE_LEAD), origin, 1, 0);
+    wr(REG_CAPTURE_START, next_plan());
+    setup = apb_setup_cycle;
+    done  = apb_done_cycle;
+    mid_run_apply("full_rate apply", 4, 0, origin, named);
+    stream = stream_of("full_rate apply", named);
+    check_outputs($sformatf("full_rate, named pair %0d", named), stream, n_pairs, 1'b1, 1'b1);
+    check_streams_differ("full_rate", stream);
+    note($sformatf("full_rate apply named pair %0d", named));
+    group_end();
+
+    group("full-rate DAC port without gaps");
+    check_contiguous("full_rate");
+    group_end();
+
+    group("full-rate rate");
+    bound = 1000.0 / period_ns;
+    if (got_n > 1 && got_n <= MAX_OUT) begin
+      msps = 1000.0 * got_n / (got_time[got_n - 1] - got_time[0] + period_ns);
+      $display("FIGURE full_rate_msps %0.1f", msps);
+      if (msps < bound - 0.01) error($sformatf("full rate %0.2f MS/s is below one sample a cycle, %0.2f", msps, bound));
+    end else begin
+      error("no full rate measured");
+    end
+    group_end();
+
+    group("full-rate capture through the apply");
+    wait_capture_done(4'b1111, "full_rate capture");
+    rd(REG_CAPTURE_INDEX, data);
+    start = data[15:0];
+    check_named_pair("full_rate capture start", start, setup, done, n_pairs);
+    if (start >= named) error($sformatf("full_rate: capture started at pair %0d, not ahead of the apply at %0d", start, named));
+    check_memories($sformatf("full_rate capture at pair %0d", start), start, stream, 4'b1111);
+    note($sformatf("full_rate capture started at pair %0d", start));
+    group_end();
+
+    group("full-rate counters");
     check_count(REG_PAIR_COUNT, n_pairs, 16, "PAIR_COUNT");
-    check_flags(4'b0000, "fullrate skew 0");
-    group_end();
-
-    group("fullrate band B late by 3");
-    restart_core(0);
-    run_stream("fullrate skew 3", n_pairs, PACE_4, PACE_4, 3, -1, -1, -1, 1'b1);
-    check_flags(4'b0000, "fullrate skew 3");
-    group_end();
-
-    group("fullrate band A late by 2");
-    restart_core(0);
-    run_stream("fullrate skew -2", n_pairs, PACE_4, PACE_4, -2, -1, -1, -1, 1'b1);
-    check_flags(4'b0000, "fullrate skew -2");
+    check_count(REG_OBS_COUNT, obs_driven, 18, "OBS_COUNT");
+    check_flags(4'b0000, "full_rate");
+    check_irq(1'b0, "full_rate without flags");
     group_end();
   endtask
 
@@ -1279,6 +1361,25 @@ module dpd_tb;
     restart_core(0);
     run_stream("mixed skew 6", n_pairs, PACE_MIXED, PACE_MIXED, 6, -1, -1, -1, 1'b0);
     check_flags(4'b0000, "mixed skew 6");
+    group_end();
+
+    group("4-cycle spacing, aligned bands");
+    restart_core(0);
+    run_stream("4-cycle skew 0", n_pairs, PACE_4, PACE_4, 0, -1, -1, -1, 1'b1);
+    check_count(REG_PAIR_COUNT, n_pairs, 16, "PAIR_COUNT");
+    check_flags(4'b0000, "4-cycle skew 0");
+    group_end();
+
+    group("4-cycle spacing, band B late by 3");
+    restart_core(0);
+    run_stream("4-cycle skew 3", n_pairs, PACE_4, PACE_4, 3, -1, -1, -1, 1'b1);
+    check_flags(4'b0000, "4-cycle skew 3");
+    group_end();
+
+    group("4-cycle spacing, band A late by 2");
+    restart_core(0);
+    run_stream("4-cycle skew -2", n_pairs, PACE_4, PACE_4, -2, -1, -1, -1, 1'b1);
+    check_flags(4'b0000, "4-cycle skew -2");
     group_end();
 
     // lost_b names its own lost slot in params.hex comments: slot N/2
@@ -1428,9 +1529,9 @@ module dpd_tb;
     end
   endfunction
 
-  // Pair at which the apply's SETUP may start: the access takes about four
-  // pairs to reach the core, and the search for the wanted cycle phase up
-  // to fourteen more, which must all stay inside the case window.
+  // Pair at which the apply's SETUP may start. The access takes about four
+  // pairs to reach the core, which must stay inside the case window, and the
+  // traffic start is chosen by phase_start so that no pclk edge is skipped.
   function automatic int apply_lead();
     return p_lo - 1;
   endfunction
@@ -1471,7 +1572,7 @@ module dpd_tb;
       restart_core(0);
       stage_config(8);
       seg_start();
-      plan_pairs(0, n_pairs, cycle + 8, PACE_5, PACE_5, 1, -1, -1, -1, seg_enable, OBS_TAIL);
+      plan_pairs(0, n_pairs, phase_start(cycle + 8, 5 * apply_lead(), 5, offset), PACE_5, PACE_5, 1, -1, -1, -1, seg_enable, OBS_TAIL);
       mid_run_apply($sformatf("apply offset %0d", offset), 5, offset, sched_a[0].at, named);
       stream = stream_of("apply", named);
       check_outputs($sformatf("apply offset %0d, named pair %0d", offset, named), stream, n_pairs, 1'b1, 1'b1);
@@ -1719,7 +1820,7 @@ module dpd_tb;
       check_irq(1'b0, "capture done cleared by the core reset");
       stage_config(8);
       seg_start();
-      plan_pairs(0, n_pairs, cycle + 8, PACE_5, PACE_5, 2, -1, -1, -1, seg_enable, OBS_TAIL);
+      plan_pairs(0, n_pairs, phase_start(cycle + 8, 5 * apply_lead(), 5, 0), PACE_5, PACE_5, 2, -1, -1, -1, seg_enable, OBS_TAIL);
       origin = sched_a[0].at;
       align_apb(origin + 5 * apply_lead(), origin, 5, 0);
       wr(REG_APPLY, {31'b0, case_swap});
@@ -1763,7 +1864,7 @@ module dpd_tb;
     wr(REG_BAND_CTRL, 32'h1);
     staged[0] = 32'h1;
     seg_start();
-    plan_pairs(0, n_pairs, cycle + 8, PACE_5, PACE_5, 2, -1, -1, -1, 2'b01, OBS_TAIL);
+    plan_pairs(0, n_pairs, phase_start(cycle + 8, 5 * apply_lead(), 5, 2), PACE_5, PACE_5, 2, -1, -1, -1, 2'b01, OBS_TAIL);
     origin = sched_a[0].at;
     align_apb(origin + 5 * apply_lead(), origin, 5, 2);
     wr(REG_APPLY, {31'b0, case_swap});
@@ -1806,7 +1907,7 @@ module dpd_tb;
     stage_config(8);
     quiet = p_lo + n_cand + 8;
     seg_start();
-    plan_pairs(0, quiet, cycle + 8, PACE_5, PACE_5, 2, -1, -1, -1, seg_enable, OBS_STEP);
+    plan_pairs(0, quiet, phase_start(cycle + 8, 5 * apply_lead(), 5, 4), PACE_5, PACE_5, 2, -1, -1, -1, seg_enable, OBS_STEP);
     origin = sched_a[0].at;
     align_apb(origin + 5 * apply_lead(), origin, 5, 4);
     wr(REG_APPLY, {31'b0, case_swap});
@@ -2204,7 +2305,8 @@ module dpd_tb;
     wr(REG_CAPTURE_START, 32'h0);
     stage_config(8);
     seg_start();
-    plan_pairs(0, n_pairs, cycle + 8, PACE_4, PACE_4, 1, -1, -1, -1, seg_enable, OBS_TAIL);
+    plan_pairs(0, n_pairs, phase_start(cycle + 8, 4 * apply_lead(), 4, 0), PACE_4, PACE_4, 1, -1, -1, -1,
+               seg_enable, OBS_TAIL);
     mid_run_apply("edge_ties apply", 4, 0, sched_a[0].at, named);
     stream = stream_of("edge_ties apply", named);
     check_outputs($sformatf("edge_ties, named pair %0d", named), stream, n_pairs, 1'b1, 1'b1);
