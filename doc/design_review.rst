@@ -240,3 +240,39 @@ each. E-4 was found later by the release 1.1 testbench.
      - The response word and its error flag keep their values through a
        core reset (Emory-DPD Specification, section 17.1).
      - ``clip`` (core reset swept across a CLIP_COUNT read)
+
+3 Release 2.0
+=============
+
+The plan of a second speed grade at 678 ps (1,474.56 MS/s at the DAC port)
+had the same review. The finding below concerns the testbench, which that
+grade keeps unchanged, and is fixed in the bench of both releases 1.0 and
+1.1 before work on the grade starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 28 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - The ``workload`` run paces each band at 4.5 cycles a sample on
+       average, and no setting changes that. At 709 ps it gives 1,253.7 MS/s
+       and at 678 ps 1,311.0 MS/s, so the grade's rate of 1,474.56 MS/s
+       could never be shown, and the power activity would be 8/9 of the
+       radio's.
+     - serious
+     - The ``fullrate`` run becomes a full-rate workload (case
+       ``full_rate``). Both bands carry a sample every 4 cycles, so the
+       composite register takes a sample at every edge, with full-scale
+       data, tables in both banks, a mid-run apply with a bank swap, IM3
+       enabled, observation traffic and a capture through the apply. It
+       checks every output against the model, checks that ``dac_valid``
+       has no gap, and prints ``FIGURE full_rate_msps``, which must be one
+       sample per ``clk`` period. Every run of the bench derives its timing
+       from ``+period_ns``.
+     - ``fullrate`` at 0.709 and 0.678 ns (run ``full_rate_bench``), fault
+       ``dac_valid_gap``

@@ -95,6 +95,17 @@ fails = "bench"
 patch = "eco/faults/clip_write_to_core.patch"
 fails = "bench"
 
+# The count one edge late fails the clip run, where OBS_COUNT gives the
+# read edge. The gap after 6,000 samples back to back fails the full-rate
+# workload, the only run that reaches it.
+[[fault]]
+patch = "eco/faults/clip_count_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/dac_valid_gap.patch"
+fails = "bench"
+
 # ----------------------------------------------------------------------------
 # Frozen
 # ----------------------------------------------------------------------------
