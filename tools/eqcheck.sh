@@ -1,6 +1,6 @@
 #!/bin/bash
 # ============================================================================
-# eqcheck.sh : equivalence check of a netlist against the RTL
+# eqcheck.sh : equivalence check of a netlist against the RTL or a netlist
 # ============================================================================
 set -euo pipefail
 
@@ -9,34 +9,14 @@ set -euo pipefail
 netlist=$1
 work=$(realpath -m "$2")
 root=$(pwd)
-# Structure hints come from the synthesis beside the netlist, or from the
-# folder that EQUIV_SYNTH_DIR names: the ECO netlist is the release 1.0
-# netlist with a patch, so the release's own hints fit most of it.
-synth_dir=${EQUIV_SYNTH_DIR:-$(realpath "$(dirname "$netlist")")/synth}
 
 rm -rf "$work"
 mkdir -p "$work/in"
 
-# ----------------------------------------------------------------------------
-# Reference
-# ----------------------------------------------------------------------------
-# Scan outputs are tied low in the RTL and stitched in the layout, so both
-# sides are compared without them.
-lib_words=()
-for lib in $STD_LIBS $MACRO_LIBS; do lib_words+=(--lib "$lib"); done
-gatesyn ref --top "$DESIGN" "${lib_words[@]}" --remove-port scan_out \
-    --findings "$work/in/findings.txt" -o "$work/in/ref.v" $RTL_FILES
-
-# Reads of the RTL that leave values open make the reference's x a free choice.
-golden_x=free
-if grep -Eq '^(x|undriven|full_case|parallel_case)\b' "$work/in/findings.txt"; then
-    golden_x=dont_care
-fi
-
-# ----------------------------------------------------------------------------
-# Candidate
-# ----------------------------------------------------------------------------
-python3 - "$netlist" "$work/in/net.v" <<'PY'
+# Scan outputs are tied low in the RTL and in synthesis and stitched in the
+# layout, so every side is compared without them.
+strip_scan_out() {
+    python3 - "$1" "$2" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 head, body = text.split(');', 1)
@@ -44,12 +24,43 @@ head = re.sub(r',\s*scan_out\b|\bscan_out\s*,', '', head, count=1)
 body = re.sub(r'^(\s*)output(\s+\[31:0\])?\s+scan_out\s*;', r'\1wire\2 scan_out;', body, count=1, flags=re.M)
 open(sys.argv[2], 'w').write(head + ');' + body)
 PY
+}
 
-if [ -d "$synth_dir/stages" ]; then
-    cp -r "$synth_dir/stages" "$work/in/stages"
+# ----------------------------------------------------------------------------
+# Golden
+# ----------------------------------------------------------------------------
+# With GOLDEN_NETLIST set, the golden is that netlist and no hints are given.
+# Otherwise it is the RTL reference, with the structure hints of the
+# synthesis beside the netlist.
+if [ -n "${GOLDEN_NETLIST:-}" ]; then
+    strip_scan_out "$GOLDEN_NETLIST" "$work/in/golden.v"
+    template=$root/tools/eqcheck_netlist.yaml
+    golden_x=free
 else
-    mkdir -p "$work/in/stages"
+    lib_words=()
+    for lib in $STD_LIBS $MACRO_LIBS; do lib_words+=(--lib "$lib"); done
+    gatesyn ref --top "$DESIGN" "${lib_words[@]}" --remove-port scan_out \
+        --findings "$work/in/findings.txt" -o "$work/in/ref.v" $RTL_FILES
+
+    # Reads of the RTL that leave values open make the reference's x a free choice.
+    golden_x=free
+    if grep -Eq '^(x|undriven|full_case|parallel_case)\b' "$work/in/findings.txt"; then
+        golden_x=dont_care
+    fi
+
+    synth_dir=$(realpath "$(dirname "$netlist")")/synth
+    if [ -d "$synth_dir/stages" ]; then
+        cp -r "$synth_dir/stages" "$work/in/stages"
+    else
+        mkdir -p "$work/in/stages"
+    fi
+    template=$root/tools/eqcheck.yaml
 fi
+
+# ----------------------------------------------------------------------------
+# Candidate
+# ----------------------------------------------------------------------------
+strip_scan_out "$netlist" "$work/in/net.v"
 
 # Liberty is read unpacked.
 mkdir -p "$work/in/lib"
@@ -64,7 +75,7 @@ for lib in $STD_LIBS $MACRO_LIBS; do
 done
 
 sed -e "s|@DESIGN@|$DESIGN|g" -e "s|@LIBS@|$libs|" -e "s|@THREADS@|$THREADS|" \
-    -e "s|@GOLDEN_X@|$golden_x|" "$root/tools/eqcheck.yaml" | grep -v '^#' > "$work/job.yaml"
+    -e "s|@GOLDEN_X@|$golden_x|" "$template" | grep -v '^#' > "$work/job.yaml"
 
 # ----------------------------------------------------------------------------
 # Check
