@@ -462,10 +462,17 @@ eco-clock-report: $(ECO_DEF)
 eco-vt-mix: $(ECO_DEF)
 	@python3 scripts/vt_mix.py $(ECO_DEF) --check | tee $(ECO_REPORTS)/6_final_vt_mix.txt
 
+# The ECO netlist is the release netlist with cones of the patched synthesis
+# spliced in, which the structure hints of neither synthesis describe. It is
+# proved in two steps: the synthesis of the patched RTL against that RTL, with
+# its own hints, and then the ECO netlist against that synthesis.
 eco-equivalence: RTL = $(patsubst %,$(ECO_SRC)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-eco-equivalence: $(ECO_DEF)
-	@echo "equivalence of $(ECO)/6_final.v with the patched RTL"
-	@$(call unless_pending,eco_equivalence,EQUIV_SYNTH_DIR=$(realpath $(BUILD))/synth $(call run_equivalence,$(ECO)/6_final.v,$(ECO)/equivalence) 2>&1 | tee $(ECO_LOGS)/equivalence.log)
+eco-equivalence: $(ECO_DEF) $(ECO)/1_synth.v
+	@rm -rf $(ECO)/equivalence
+	@echo "equivalence of $(ECO)/1_synth.v with the patched RTL" | tee $(ECO_LOGS)/equivalence.log
+	@$(call unless_pending,eco_equivalence,$(call run_equivalence,$(ECO)/1_synth.v,$(ECO)/equivalence/synth) 2>&1 | tee -a $(ECO_LOGS)/equivalence.log)
+	@echo "equivalence of $(ECO)/6_final.v with $(ECO)/1_synth.v" | tee -a $(ECO_LOGS)/equivalence.log
+	@$(call unless_pending,eco_equivalence,GOLDEN_NETLIST=$(ECO)/1_synth.v $(call run_equivalence,$(ECO)/6_final.v,$(ECO)/equivalence/final) 2>&1 | tee -a $(ECO_LOGS)/equivalence.log)
 
 eco-scan-shift: $(ECO_DEF)
 	@$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO)/6_final.v CHAINS=$(ECO_REPORTS)/7_3_scan_chains.txt SCAN_DIR=$(ECO)/scan_shift
