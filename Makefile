@@ -303,7 +303,7 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
-.PHONY: release-1.0-check eco-except eco-src eco-synth eco-patch eco-layout eco-final eco-gds eco-views eco-views-commit eco-route-check eco-check-floorplan eco-review-layout eco-clock-report eco-vt-mix eco-equivalence eco-scan-shift eco-xcheck eco-signoff xcheck scan-shift synth floorplan pdn place scan cts grt route recover eco route-check grt-check review-layout gds picture signoff clock-report vt-mix early place-slack check-floorplan equivalence ci views views-commit release clean FORCE
+.PHONY: bench release-1.0-check eco-except eco-src eco-synth eco-patch eco-layout eco-final eco-gds eco-views eco-views-commit eco-route-check eco-check-floorplan eco-review-layout eco-clock-report eco-vt-mix eco-equivalence eco-scan-shift eco-xcheck eco-signoff xcheck scan-shift synth floorplan pdn place scan cts grt route recover eco route-check grt-check review-layout gds picture signoff clock-report vt-mix early place-slack check-floorplan equivalence ci views views-commit release clean FORCE
 
 # ============================================================================
 # Release 1.1: the clipping counter as an ECO on the release 1.0 database
@@ -458,6 +458,14 @@ eco-clock-report: $(ECO_DEF)
 	@echo "clock latency and skew of $(ECO_DEF)"
 	@CHECK_DEF=$(ECO_DEF) SDC_FUNC=$(SDC_FUNC) openroad -exit -no_init scripts/clock_report.tcl 2>&1 | \
 	    tee $(ECO_LOGS)/clock_report.log | grep -v '^\[' | tee $(ECO_REPORTS)/6_final_clocks.txt
+
+# Both releases' benches in Verilator with clk at PERIOD ns, for example
+# make bench PERIOD=0.678.
+PERIOD ?= 0.709
+
+bench: $(ECO_SRC)/.patched
+	$(MAKE) -C tb PERIOD=$(PERIOD)
+	$(MAKE) -C $(ECO_SRC)/tb PERIOD=$(PERIOD)
 
 eco-vt-mix: $(ECO_DEF)
 	@python3 scripts/vt_mix.py $(ECO_DEF) --check | tee $(ECO_REPORTS)/6_final_vt_mix.txt
