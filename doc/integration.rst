@@ -32,14 +32,14 @@ The block has 284 signal pins on its edges and two supply pins. The signal
 pins of each edge are on one layer, as listed below. Section 13.4 of the
 Emory-DPD Specification gives the interfaces on each edge.
 
-=====  =====  ====  =====================================================================
+=====  =====  =====  =====================================================================
 Edge   Pins   Layer  Interfaces
-=====  =====  ====  =====================================================================
+=====  =====  =====  =====================================================================
 West   66     M4     band A and band B inputs
 East   33     M4     DAC output, above the keep-out
 South  33     M5     observation input, west of the keep-out
 North  152    M5     APB, clocks, resets and test ports
-=====  =====  ====  =====================================================================
+=====  =====  =====  =====================================================================
 
 3 Layers and Keep-out
 =====================

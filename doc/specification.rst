@@ -946,17 +946,17 @@ rebuilds the release 1.0 database exactly.
 
 The change touches three units. Their new registers are listed below.
 
-==============  ===================================  ======  =====  ============================================
-Unit            Register                             Clock   Flops  Function
-==============  ===================================  ======  =====  ============================================
-``u_output``    ``clip``                             clk     1      S11: a valid sample had I or Q limited
-``u_core_ctrl`` ``clip_count``                       clk     16     saturating count, reset by ``rst_n``
-``u_core_ctrl`` ``clip_clear``                       clk     1      clear pulse of STATUS_CLEAR bit 11
-``u_core_ctrl`` ``command_data[11]``                 clk     1      command data bit 11, behind the command
-                                                                    clock gate like bits 10:0
-``u_regs``      ``req_wdata[11]``                    pclk    1      write-data bit 11 of the request, behind
-                                                                    the request clock gate like bits 10:0
-==============  ===================================  ======  =====  ============================================
+===============  ===================================  ======  =====  ============================================
+Unit             Register                             Clock   Flops  Function
+===============  ===================================  ======  =====  ============================================
+``u_output``     ``clip``                             clk     1      S11: a valid sample had I or Q limited
+``u_core_ctrl``  ``clip_count``                       clk     16     saturating count, reset by ``rst_n``
+``u_core_ctrl``  ``clip_clear``                       clk     1      clear pulse of STATUS_CLEAR bit 11
+``u_core_ctrl``  ``command_data[11]``                 clk     1      command data bit 11, behind the command
+                                                                     clock gate like bits 10:0
+``u_regs``       ``req_wdata[11]``                    pclk    1      write-data bit 11 of the request, behind
+                                                                     the request clock gate like bits 10:0
+===============  ===================================  ======  =====  ============================================
 
 The output stage already compares each rounded part with the 16-bit range
 at S11. The OR of the two limit flags, qualified by the S10 valid, is
