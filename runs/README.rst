@@ -221,6 +221,14 @@ extracted layout, where the others give the router's.
      - 175
      - 0
      - 24,202
+   * - ``full_rate_bench``
+     - Bench change, whole sign-off runs of both releases
+     - 9.8
+     - 0.0
+     - 13.7
+     - 175
+     - 0
+     - 24,202
 
 The records are ``runs/layout_first_route.rst`` for the first two rows and
 ``runs/signoff_first.rst`` for the third, all at K = 6. The last row is the
@@ -247,4 +255,7 @@ clipping counter made as an ECO on the release 1.0 database; its overflow
 is that of the ECO's incremental global route, in the channel beside the
 new core control logic. The row ``release_1_1`` (``runs/release_1_1.rst``)
 is the release run of a clean clone that rebuilt release 1.0 exactly and
-signed off both releases.
+signed off both releases. The row ``full_rate_bench`` (``runs/full_rate_bench.rst``) is
+the sign-off of both releases with the full-rate workload in the bench and
+every run passing at 0.678 ns as well; the layouts are those of
+``release_1_1``, and release 1.0's figures are unchanged.

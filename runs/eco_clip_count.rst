@@ -10,7 +10,8 @@ and the response-word fix (design review E-4), made as an ECO on the release
 ::
 
     SIGNOFF PASS dpd_eco: 31 passed; not applicable: antenna, levels, record
- The sources are release 1.0's with the
+
+The sources are release 1.0's with the
 patches of ``eco/`` applied to a copy in ``build/dpd_eco/src``. Figures are
 those of the commit titled "Integration notes gain a release 1.1 section
 ...", whose ECO stages are those of the release 1.1 run
@@ -44,17 +45,17 @@ the 32 APB read-data bits, the APB state, response and error registers, the
 request handshake and the enable of the request clock gate. The new
 registers and where they went are listed below.
 
-=================================  ==================================  ==========================
-Register                           Clock leaf                          Chain
-=================================  ==================================  ==========================
-``u_core_ctrl.clip_count[15:0]``   six ``clk`` leaves, three a leaf    10 (clk)
-``u_core_ctrl.clip_clear``         ``clknet_leaf_136_clk``             10 (clk)
-``u_core_ctrl.command_data[11]``   ``clknet_leaf_8_u_core_ctrl__0498_``, 23 (clk)
+=================================  ======================================  ==========================
+Register                           Clock leaf                              Chain
+=================================  ======================================  ==========================
+``u_core_ctrl.clip_count[15:0]``   six ``clk`` leaves, three a leaf        10 (clk)
+``u_core_ctrl.clip_clear``         ``clknet_leaf_136_clk``                 10 (clk)
+``u_core_ctrl.command_data[11]``   ``clknet_leaf_8_u_core_ctrl__0498_``,   23 (clk)
                                    behind the command clock gate
-``u_output.clip``                  ``clknet_leaf_325_clk``             27 (clk)
-``u_regs.req_wdata[11]``           ``clknet_0_u_regs__0485_``, behind  31 (pclk)
+``u_output.clip``                  ``clknet_leaf_325_clk``                 27 (clk)
+``u_regs.req_wdata[11]``           ``clknet_0_u_regs__0485_``, behind      31 (pclk)
                                    the request clock gate
-=================================  ==================================  ==========================
+=================================  ======================================  ==========================
 
 Chain 10 grew from 334 to 351 flops, chains 23 and 27 from 335 to 336 and
 chain 31 from 250 to 251. The scan shift through all 32 chains of the ECO
@@ -190,19 +191,25 @@ planted faults (the count passing 0xFFFF, the clear losing to a count, 0x12C
 left out of the core reads, a write to 0x12C passed to the core) each failed
 the bench. The bench finds the read edge H from the count itself, so a count
 that changed one edge late would look like a request handled one edge later
-and pass; a planted fault of that kind passed.
+and pass; a planted fault of that kind passed. The bench now takes H from
+OBS_COUNT and the fault ``clip_count_late`` fails it
+(``runs/full_rate_bench.rst``, section 4).
 
 7. Not run or open
 ==================
 
-The project's equivalence check, eqcheck of the ECO netlist against the
-patched RTL, ended without an answer (exit 2), which counts as a failure:
+The project's equivalence check of the ECO netlist against the patched
+RTL ended without an answer (exit 2), which counts as a failure:
 after 780 s with the structure hints of the ECO's own synthesis, and after
 600 s with those of the release's synthesis. Both times it found no
 relation between 62 registers of the reference and the output stage's
 registers. The sign-off command's ``equiv`` (register by register against
 the resynthesized RTL) and ``rtl`` (against the patched RTL) checks passed,
-and every bench run passed on the ECO netlist. The item stays listed as
-``eco_equivalence``. The first whole run failed ``rebuilt`` only because the
+and every bench run passed on the ECO netlist. The item was listed as
+``eco_equivalence``. The 62 registers proved to be dead upper bits of the
+reference that synthesis removes, and the cause was the structure hints,
+which fit neither half of a netlist made of two syntheses. The check now
+proves the ECO netlist in two steps (``runs/full_rate_bench.rst``, section
+6), and the row is gone. The first whole run failed ``rebuilt`` only because the
 views were copied into ``views_1_1/`` while it ran; the recording run passed
 it. A second mutant draw was not run.

@@ -41,8 +41,8 @@ the clock report and the Vt mix. Two items passed only as listed in
 ``signoff/pending``: the global-route overflow of each release
 (``grt_overflow``, 2 edges; ``eco_grt_overflow``, 144 edges), and the
 project's equivalence check of the ECO netlist, which gave no answer
-(``eco_equivalence``); the equivalence check of release 1.0 proved its
-netlist.
+(``eco_equivalence``; proved since in two steps, ``runs/full_rate_bench.rst``);
+the equivalence check of release 1.0 proved its netlist.
 
 3. Not run
 ==========

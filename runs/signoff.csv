@@ -1,6 +1,7 @@
 name,figure,value
 dpd,bench_composite_msps,1253.6
 dpd,bench_cycles,9001
+dpd,bench_full_rate_msps,1410.4
 dpd,cell_area_um2,11858.6
 dpd,core_area_um2,36093.4
 dpd,die_area_um2,37760.7
@@ -16,6 +17,7 @@ dpd,timed_endpoints,46066
 dpd,wire_length_um,656066
 dpd_eco,bench_composite_msps,1253.6
 dpd_eco,bench_cycles,9001
+dpd_eco,bench_full_rate_msps,1410.4
 dpd_eco,cell_area_um2,11901.8
 dpd_eco,core_area_um2,36093.4
 dpd_eco,die_area_um2,37760.7
