@@ -74,6 +74,12 @@ are far above both periods, and the ``workload`` bound is the radio's
 1,228.8 MS/s. ``make bench PERIOD=0.678`` runs both releases' benches, and
 all 24 runs passed at both periods (``tb/README.rst``, section 3).
 
+The same 24 runs passed in the four-state simulator at both periods, with
+the same figures (``make -C tb sim PERIOD=0.678`` for release 1.0, and
+``make -C build/dpd_eco/src/tb sim PERIOD=0.678
+SIM_MK=$PWD/tools/bench.mk`` after ``make eco-src`` for release 1.1, and
+both again at 0.709 ns); each set of twelve took under 10 s.
+
 4. CLIP_COUNT lag
 =================
 
@@ -185,8 +191,7 @@ CI_TIME
 8. Not run or open
 ==================
 
-The four-state runs of the bench (``make -C tb sim``) were not run with the
-new bench. The gate-level runs of the new bench ran only within the whole
+The gate-level runs of the new bench ran only within the whole
 sign-off runs of section 5, at 0.709 ns. The full-rate case is uniform
 random data, not a radio signal, and its outputs clip as often as the
 ``workload`` run's. Its apply is taken at one cycle phase of the 4-cycle
