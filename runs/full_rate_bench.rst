@@ -186,7 +186,13 @@ step (``NOT-EQUIVALENT (exit 1)``, make exit 2). The row
 7. CI
 =====
 
-CI_TIME
+A run of ``.ci/run`` on a clean clone of the commit titled "Record run
+full_rate_bench: both releases SIGNOFF PASS with the full-rate workload
+...", with an empty ``HOME``, passed in 1,506 s (25 minutes) at 8 threads.
+Its design, bench, coverage and mutants checks of ``signoff/dpd.toml`` and
+its design and bench checks of ``signoff/dpd_eco.toml`` passed with the new
+bench, each giving ``bench_full_rate_msps=1410.4``; the bench checks took
+33 s and 39 s.
 
 8. Not run or open
 ==================
