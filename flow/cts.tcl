@@ -4,6 +4,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/report_timing.tcl
+source flow/repair.tcl
 
 read_db $::env(OUT_DIR)/5_1_scan.odb
 read_sdc $::env(SDC_FLOW)
@@ -53,15 +54,16 @@ proc register_mean {pins scene} {
 }
 
 # The tree builder balances the SRAM clock pins with the registers. Each is
-# moved up to the input net of the buffer that drives it, once or twice, until
-# it arrives at least the early margin less a third before the registers'
-# mean at the slow corner. The early clock covers the SRAM input hold.
+# moved up to the input net of the buffer that drives it, at most
+# sram_clock_steps times, until it arrives at least the early margin less a
+# third before the registers' mean at the slow corner. The early clock covers
+# the SRAM input hold.
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend srams $inst }
 }
 set moves 0
-foreach step {1 2} {
+for {set step 1} {$step <= $sram_clock_steps} {incr step} {
     set register_mean(slow) [register_mean $register_pins slow]
     foreach inst $srams {
         set pin  [$inst findITerm clk]
@@ -111,7 +113,7 @@ report_stage_timing 5_2_cts_tree
 # ----------------------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 
 check_placement -verbose

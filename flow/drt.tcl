@@ -33,6 +33,7 @@ check_placement -verbose
 # Views
 # ----------------------------------------------------------------------------
 write_db $::env(OUT_DIR)/5_4_route.odb
+write_verilog $::env(OUT_DIR)/5_4_route.v
 
 set violations 0
 if {[file exists $reports/5_4_route_drc.rpt]} {

@@ -4,6 +4,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/report_timing.tcl
+source flow/repair.tcl
 
 read_db $::env(OUT_DIR)/5_5_recover.odb
 source flow/rc.tcl
@@ -56,7 +57,7 @@ foreach cell [get_cells clkbuf*] {
 puts "eco: $upsized clock buffers sized up"
 
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 
 set added   0
 set resized 0

@@ -153,30 +153,36 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-lassign [dict get $regions west]    west_x0 west_y0 west_x1 west_y1
-lassign [dict get $regions east]    east_x0 east_y0 east_x1 east_y1
-lassign [dict get $regions channel] channel_x0 channel_y0 channel_x1
-lassign [dict get $regions south]   south_x0
-set clear $pin_edge_clearance
+# A speed grade takes every pin from the routed DEF of the release that it
+# replaces, so that its macros and regions can move without moving a pin.
+if {[info exists ::env(PIN_DEF)] && $::env(PIN_DEF) ne ""} {
+    place_pins_from_def $::env(PIN_DEF)
+} else {
+    lassign [dict get $regions west]    west_x0 west_y0 west_x1 west_y1
+    lassign [dict get $regions east]    east_x0 east_y0 east_x1 east_y1
+    lassign [dict get $regions channel] channel_x0 channel_y0 channel_x1
+    lassign [dict get $regions south]   south_x0
+    set clear $pin_edge_clearance
 
-# band inputs on the west edge beside their combiners, band A above band B
-set west_mid [expr {($west_y0 + $west_y1) / 2.0}]
-place_edge_pins [port_bits {band_a_valid band_a_data}] west [expr {$west_mid + 1.0}] [expr {$west_y1 - $clear}] $pin_layer_horizontal
-place_edge_pins [port_bits {band_b_valid band_b_data}] west [expr {$west_y0 + $clear}] [expr {$west_mid - 1.0}] $pin_layer_horizontal
+    # band inputs on the west edge beside their combiners, band A above band B
+    set west_mid [expr {($west_y0 + $west_y1) / 2.0}]
+    place_edge_pins [port_bits {band_a_valid band_a_data}] west [expr {$west_mid + 1.0}] [expr {$west_y1 - $clear}] $pin_layer_horizontal
+    place_edge_pins [port_bits {band_b_valid band_b_data}] west [expr {$west_y0 + $clear}] [expr {$west_mid - 1.0}] $pin_layer_horizontal
 
-# DAC outputs on the east edge above the keep-out
-place_edge_pins [port_bits {dac_valid dac_data}] east [expr {$east_y0 + $clear}] [expr {($east_y0 + $east_y1) / 2.0}] $pin_layer_horizontal
+    # DAC outputs on the east edge above the keep-out
+    place_edge_pins [port_bits {dac_valid dac_data}] east [expr {$east_y0 + $clear}] [expr {($east_y0 + $east_y1) / 2.0}] $pin_layer_horizontal
 
-# observation inputs on the south edge, west of the keep-out
-set obs_x0 [expr {($south_x0 + [lindex $keepout 0]) / 2.0}]
-place_edge_pins [port_bits {obs_valid obs_data}] south $obs_x0 [expr {[lindex $keepout 0] - $clear}] $pin_layer_vertical
+    # observation inputs on the south edge, west of the keep-out
+    set obs_x0 [expr {($south_x0 + [lindex $keepout 0]) / 2.0}]
+    place_edge_pins [port_bits {obs_valid obs_data}] south $obs_x0 [expr {[lindex $keepout 0] - $clear}] $pin_layer_vertical
 
-# APB, clocks and resets on the north edge over the east region
-place_edge_pins [port_bits {clk rst_n pclk presetn psel penable pwrite paddr pwdata pready pslverr irq prdata}] \
-    north [expr {$east_x0 + 1.0}] [expr {$east_x1 - 1.0}] $pin_layer_vertical
+    # APB, clocks and resets on the north edge over the east region
+    place_edge_pins [port_bits {clk rst_n pclk presetn psel penable pwrite paddr pwdata pready pslverr irq prdata}] \
+        north [expr {$east_x0 + 1.0}] [expr {$east_x1 - 1.0}] $pin_layer_vertical
 
-# scan ports on the north edge over the tap channel
-place_edge_pins [port_bits {scan_en test_mode scan_in scan_out}] north [expr {$channel_x0 + $clear}] [expr {$channel_x1 - $clear}] $pin_layer_vertical
+    # scan ports on the north edge over the tap channel
+    place_edge_pins [port_bits {scan_en test_mode scan_in scan_out}] north [expr {$channel_x0 + $clear}] [expr {$channel_x1 - $clear}] $pin_layer_vertical
+}
 
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue

@@ -6,6 +6,7 @@ source flow/adjustment.tcl
 source flow/regions.tcl
 source flow/corners.tcl
 source flow/report_timing.tcl
+source flow/repair.tcl
 source flow/report_congestion.tcl
 
 read_db $::env(OUT_DIR)/5_2_cts.odb
@@ -45,7 +46,7 @@ report_stage_timing 5_3_grt_before
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 file delete -force $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report

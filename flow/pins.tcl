@@ -42,3 +42,37 @@ proc place_edge_pins {ports edge from to layer} {
         incr index
     }
 }
+
+# Places every signal pin with the layer and shape that a routed DEF gives it,
+# so that a later layout keeps the pins of an earlier release whatever its
+# regions are.
+proc place_pins_from_def {path} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} { error "no PINS section in $path" }
+
+    set placed 0
+    foreach entry [split $section ";"] {
+        if {![regexp {^\s*- (\S+) \+ NET} $entry -> name]} continue
+        if {[regexp {\+ USE (POWER|GROUND)} $entry]} continue
+        set name [string map {\\ {}} $name]
+        if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1]} {
+            error "pin $name in $path has no shape"
+        }
+        if {![regexp {\+ (FIXED|PLACED) \( (-?\d+) (-?\d+) \) N ;?} "$entry;" -> status x y]} {
+            error "pin $name in $path is not placed facing north"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "port $name of $path is not in the design" }
+        foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] \
+            [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+        $bpin setPlacementStatus FIRM
+        incr placed
+    }
+    puts "pins: $placed placed from $path"
+}

@@ -91,6 +91,7 @@ set clock_buffers      {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer  BUFx16f_ASAP7_75t_L
 set clock_max_skew     25
 set sram_clock_early   50
+set sram_clock_steps   2
 set clock_slew_bound   50.0
 set clock_buffer_up    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
                         BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -102,8 +103,17 @@ set setup_margin       15
 set hold_margin        15
 set eco_setup_margin   3
 set eco_hold_margin    4
+set hold_delay_cells   {}
 
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# A speed grade's own file may change any setting above for its stages.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}

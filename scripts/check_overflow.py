@@ -6,14 +6,14 @@ import re
 import sys
 
 
-def listed_edges(pending_path):
-    """Edges that the pending row grt_overflow allows, or None without a row."""
+def listed_edges(pending_path, key):
+    """Edges that the pending row under key allows, or None without a row."""
     try:
         lines = open(pending_path).read().split('\n')
     except OSError:
         return None
     for line in lines:
-        if re.match(r'grt_overflow\s', line):
+        if re.match(re.escape(key) + r'\s', line):
             found = re.search(r'(\d+) gcell edges', line)
             return int(found.group(1)) if found else 0
     return None
@@ -22,11 +22,15 @@ def listed_edges(pending_path):
 def main():
     arguments = sys.argv[1:]
     pending_path = None
-    if len(arguments) == 3 and arguments[0] == '--pending':
+    key = 'grt_overflow'
+    if len(arguments) >= 3 and arguments[0] == '--pending':
         pending_path = arguments[1]
         arguments = arguments[2:]
+    if len(arguments) >= 3 and arguments[0] == '--key':
+        key = arguments[1]
+        arguments = arguments[2:]
     if len(arguments) != 1:
-        print('usage: check_overflow.py [--pending PENDING] OVERFLOW_SUMMARY')
+        print('usage: check_overflow.py [--pending PENDING [--key KEY]] OVERFLOW_SUMMARY')
         return 1
     path = arguments[0]
     try:
@@ -50,7 +54,7 @@ def main():
 
     edges, tracks = figures['overflow_edges'], figures['overflow_tracks']
     if edges or tracks:
-        allowed = listed_edges(pending_path) if pending_path else None
+        allowed = listed_edges(pending_path, key) if pending_path else None
         text = f'{edges} gcell edges over the adjusted capacity by {tracks} tracks'
         if allowed is not None and edges <= allowed:
             print(f'OPEN grt_overflow        {text}, listed in signoff/pending with {allowed}')

@@ -5,7 +5,16 @@ source flow/settings.tcl
 source flow/corners.tcl
 
 read_db $::env(CHECK_DB)
-foreach corner {slow fast} { read_spef -corner $corner $::env(CHECK_SPEF) }
+# A database before leakage recovery has no SPEF yet and is extracted here.
+if {$::env(CHECK_SPEF) eq ""} {
+    source flow/rc.tcl
+    set spef [file rootname $::env(CHECK_REPORT)].spef
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+} else {
+    set spef $::env(CHECK_SPEF)
+}
+foreach corner {slow fast} { read_spef -corner $corner $spef }
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
