@@ -72,8 +72,15 @@ foreach inst [$block getInsts] {
 set keepout_in_core [expr {(min($core_x1, [lindex $keepout 2]) - max($core_x0, [lindex $keepout 0])) * \
                            (min($core_y1, [lindex $keepout 3]) - max($core_y0, [lindex $keepout 1]))}]
 set usable [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $keepout_in_core}]
+# A speed grade keeps the frozen die of the release that it replaces, so its
+# start utilization is only reported there.
+set frozen_def [expr {[info exists ::env(FROZEN_DEF)] ? $::env(FROZEN_DEF) : ""}]
 if {$cell_area eq ""} {
     rule start_utilization 0 "no total in $::env(SYNTH_UNITS)"
+} elseif {$frozen_def ne ""} {
+    set utilization [expr {($cell_area + $macro_area) / $usable}]
+    puts [format "INFO  %-22s (%.1f + %.1f) / %.1f um2 = %.2f %% in the frozen die" start_utilization \
+              $cell_area $macro_area $usable [expr {100.0 * $utilization}]]
 } else {
     set utilization [expr {($cell_area + $macro_area) / $usable}]
     rule start_utilization [expr {abs($utilization - 0.63) <= 0.005 && $target_utilization == 0.63}] \
@@ -183,8 +190,53 @@ foreach bterm [$block getBTerms] {
     if {$ok && [overlaps $box $keepout]} { set ok 0 }
     if {!$ok} { lappend wrong [format "%s:%s@%.2f,%.2f" $name $edge $x $y] }
 }
-rule pin_sides [expr {![llength $wrong]}] [expr {[llength $wrong] ? "[llength $wrong] of $pin_count misplaced: [lrange $wrong 0 7]" : "$pin_count pins on their edges and spans"}]
+if {$frozen_def eq ""} {
+    rule pin_sides [expr {![llength $wrong]}] [expr {[llength $wrong] ? "[llength $wrong] of $pin_count misplaced: [lrange $wrong 0 7]" : "$pin_count pins on their edges and spans"}]
+}
 rule pin_layers [expr {![llength $layers_bad]}] [expr {[llength $layers_bad] ? "off M2 to M7: [lrange $layers_bad 0 7]" : "all on M2 to M7"}]
+
+# ----------------------------------------------------------------------------
+# Frozen outline and pins
+# ----------------------------------------------------------------------------
+# A speed grade's die and every signal pin, with its layer and shape, equal
+# those of the frozen DEF, which the grade's pins were placed from. Equal
+# places keep the pin order along every edge.
+if {$frozen_def ne ""} {
+    set handle [open $frozen_def]
+    set text [read $handle]
+    close $handle
+    regexp {\nDIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> fx0 fy0 fx1 fy1
+    set die_now [lmap value [list [[$block getDieArea] xMin] [[$block getDieArea] yMin] [[$block getDieArea] xMax] [[$block getDieArea] yMax]] { expr {int($value)} }]
+    rule frozen_outline [expr {[info exists fx1] && $die_now eq [list $fx0 $fy0 $fx1 $fy1]}] \
+        [format "die %s against %s in %s" $die_now [expr {[info exists fx1] ? [list $fx0 $fy0 $fx1 $fy1] : "none"}] [file tail $frozen_def]]
+
+    set frozen {}
+    if {[regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+        foreach entry [split $section ";"] {
+            if {![regexp {^\s*- (\S+) \+ NET} $entry -> name]} continue
+            if {[regexp {\+ USE (POWER|GROUND)} $entry]} continue
+            if {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1 x y]} {
+                dict set frozen [string map {\\ {}} $name] [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+            }
+        }
+    }
+    set moved {}
+    set seen 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        set shape {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend shape [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+        incr seen
+        if {![dict exists $frozen $name] || [dict get $frozen $name] ne $shape} { lappend moved "$name:$shape" }
+    }
+    rule frozen_pins [expr {[dict size $frozen] && ![llength $moved] && $seen == [dict size $frozen]}] \
+        [expr {[llength $moved] || $seen != [dict size $frozen] ? "$seen pins, [dict size $frozen] frozen, [llength $moved] differ: [lrange $moved 0 3]" : "$seen pins on the layer, shape and place of the frozen DEF"}]
+}
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -288,6 +340,26 @@ foreach macro $macros {
     if {$phase > 1e-4 && $track_step - $phase > 1e-4} { lappend off_track [$macro getName] }
 }
 rule macro_grid [expr {![llength $off_track] && $inside}] [expr {[llength $off_track] ? "pins off the M4 tracks: $off_track" : "inside the core, pins on the M4 tracks"}]
+
+# ----------------------------------------------------------------------------
+# Region density
+# ----------------------------------------------------------------------------
+# A speed grade holds every region to the architecture's 65% placed density
+# after growth. Fill is no placed logic, so it is taken out of this copy of
+# the design first.
+if {$frozen_def ne ""} {
+    source flow/report_regions.tcl
+    foreach inst [$block getInsts] {
+        if {[regexp {^FILLER} [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+    }
+    set dense {}
+    set worst 0.0
+    foreach {name density} [report_region_density $regions] {
+        set worst [expr {max($worst, $density)}]
+        if {$density > 0.65} { lappend dense [format "%s %.1f%%" $name [expr {100.0 * $density}]] }
+    }
+    rule region_density [expr {![llength $dense]}] [expr {[llength $dense] ? "over 65%: $dense" : [format "every region at most 65%%, densest %.1f%%" [expr {100.0 * $worst}]]}]
+}
 
 # ----------------------------------------------------------------------------
 # Routing layers
