@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 # ============================================================================
-# eco_design.py : design description of the patched copy
+# eco_design.py : design description of a patched copy
 # ============================================================================
 import json
 import sys
 
 source, prefix, target = sys.argv[1:4]
+options = dict(zip(sys.argv[4::2], sys.argv[5::2]))
 prefix = prefix.rstrip('/') + '/'
 design = json.load(open(source))
 
@@ -23,6 +24,14 @@ for key in ('model',):
     if design.get(key):
         design[key] = prefix + design[key]
 design['flow']['sdc'] = list(design['flow']['sdc'])
+
+# A speed grade runs the core clock at its own period, with its own SDC.
+if '--period' in options:
+    period = float(options['--period'])
+    design['clocks'][0]['period_ns'] = period
+    design['clocks'][0]['target_ns'] = period
+if '--sdc' in options:
+    design['flow']['sdc'] = [options['--sdc']]
 
 with open(target, 'w') as handle:
     json.dump(design, handle, indent=2)
