@@ -44,15 +44,21 @@ global_route -start_incremental
 # the run grt_fence one BUFx8 drove 62 fF at 113 ps, which put a band B port
 # register 42 ps after the mean arrival, beyond the port skew bound of
 # 35.45 ps. Each tree buffer over the bound at SS goes one size up.
+# With clock_up_rounds above 1, a buffer still over the bound after a
+# round goes up again.
 set upsized 0
-foreach cell [get_cells clkbuf*] {
-    set master [get_property $cell ref_name]
-    if {![dict exists $clock_buffer_up $master]} continue
-    set output [get_pins -of_objects $cell -filter "direction == output"]
-    if {[get_property $output slew_max] > $clock_slew_bound} {
-        replace_cell $cell [dict get $clock_buffer_up $master]
-        incr upsized
+for {set round 1} {$round <= $clock_up_rounds} {incr round} {
+    set before_round $upsized
+    foreach cell [get_cells clkbuf*] {
+        set master [get_property $cell ref_name]
+        if {![dict exists $clock_buffer_up $master]} continue
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        if {[get_property $output slew_max] > $clock_slew_bound} {
+            replace_cell $cell [dict get $clock_buffer_up $master]
+            incr upsized
+        }
     }
+    if {$upsized == $before_round} break
 }
 puts "eco: $upsized clock buffers sized up"
 

@@ -40,8 +40,24 @@ foreach inst [$block getInsts] {
 }
 puts "east fence: $fenced cells"
 
+# Where the settings ask for it, the channel keeps its cells sparser beside
+# the read-data pins of each lag, where the read buses of both banks enter it
+# at the same height. Like the fence, the bands hold at global placement only.
+set bands {}
+if {$read_band_density > 0} {
+    lassign [dict get $plan channel] channel_x0 channel_y0 channel_x1 channel_y1
+    foreach inst [$block getInsts] {
+        if {![regexp {u_lag([0-2])_bank0\W+u_sram$} [$inst getName] -> lag] || $lag ni $read_band_lags} continue
+        set band_y0 [expr {double([[$inst getBBox] yMin]) / $dbu}]
+        set band_y1 [expr {$band_y0 + $read_band_height}]
+        lappend bands [create_blockage -region [list $channel_x0 $band_y0 $channel_x1 $band_y1] -max_density $read_band_density]
+        puts [format "read band: %.2f to %.2f um at %d%%" $band_y0 $band_y1 $read_band_density]
+    }
+}
+
 global_placement -timing_driven -density $place_density
 
+foreach band $bands { odb::dbBlockage_destroy $band }
 foreach inst [$fence_group getInsts] { $fence_group removeInst $inst }
 odb::dbGroup_destroy $fence_group
 odb::dbRegion_destroy $fence

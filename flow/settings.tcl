@@ -79,6 +79,9 @@ set pin_layers         {M2 M3 M4}
 # Placement
 # ----------------------------------------------------------------------------
 set place_density      0.66
+set read_band_density  0
+set read_band_height   14.0
+set read_band_lags     {0 1 2}
 set port_buffer        BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
@@ -91,8 +94,8 @@ set clock_buffers      {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer  BUFx16f_ASAP7_75t_L
 set clock_max_skew     25
 set sram_clock_early   50
-set sram_clock_steps   2
 set clock_slew_bound   50.0
+set clock_up_rounds    1
 set clock_buffer_up    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
                         BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
