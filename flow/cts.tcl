@@ -54,16 +54,15 @@ proc register_mean {pins scene} {
 }
 
 # The tree builder balances the SRAM clock pins with the registers. Each is
-# moved up to the input net of the buffer that drives it, at most
-# sram_clock_steps times, until it arrives at least the early margin less a
-# third before the registers' mean at the slow corner. The early clock covers
-# the SRAM input hold.
+# moved up to the input net of the buffer that drives it, once or twice, until
+# it arrives at least the early margin less a third before the registers'
+# mean at the slow corner. The early clock covers the SRAM input hold.
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend srams $inst }
 }
 set moves 0
-for {set step 1} {$step <= $sram_clock_steps} {incr step} {
+foreach step {1 2} {
     set register_mean(slow) [register_mean $register_pins slow]
     foreach inst $srams {
         set pin  [$inst findITerm clk]
