@@ -175,7 +175,8 @@ unless_pending = $(2) || { grep -Eq '^$(PENDING_PREFIX)$(1)[[:space:]]' signoff/
 
 CHECK_DEF ?= $(BUILD)/4_place.def
 check_env  = CHECK_DEF=$(CHECK_DEF) SDC_FUNC=$(SDC_FUNC) SYNTH_UNITS=$(REPORTS)/1_synth_units.txt \
-             $(if $(FLOW_SETTINGS),FLOW_SETTINGS=$(FLOW_SETTINGS)) $(if $(FROZEN_DEF),FROZEN_DEF=$(FROZEN_DEF))
+             $(if $(FLOW_SETTINGS),FLOW_SETTINGS=$(FLOW_SETTINGS)) $(if $(FROZEN_DEF),FROZEN_DEF=$(FROZEN_DEF)) \
+             PENDING_PREFIX=$(PENDING_PREFIX)
 
 early: $(BUILD)/4_place.odb
 	@echo "early sign-off of $(BUILD)/4_place.def"
@@ -234,22 +235,22 @@ route_check_env = CHECK_DB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/6_final.spef
 define route_checks
 	@mkdir -p $(LOGS) $(REPORTS)
 	@for mode in func shift; do \
-	    report=$(REPORTS)/$(1)_checks_$$$$mode.txt; rm -f $$$$report; \
-	    CHECK_MODE=$$$$mode CHECK_SDC=$(SDC_MODES)_$$$$mode.sdc CHECK_REPORT=$$$$report \
+	    report=$(REPORTS)/$(1)_checks_$$mode.txt; rm -f $$report; \
+	    CHECK_MODE=$$mode CHECK_SDC=$(SDC_MODES)_$$mode.sdc CHECK_REPORT=$$report \
 	    CHECK_DB=$(2) CHECK_SPEF=$(3) CHECK_DRC=$(4) $(layout_env) \
-	        $(call run_layout,scripts/check_route.tcl) > $(LOGS)/$(1)_check_$$$$mode.log 2>&1 \
-	        || echo "FAIL check_run_$$$$mode     the check stopped, see $(LOGS)/$(1)_check_$$$$mode.log" >> $$$$report; \
-	    unmatched=$$$$(grep -cE 'not found\.|does nothing' $(LOGS)/$(1)_check_$$$$mode.log || true); \
-	    if [ "$$$$unmatched" -gt 0 ]; then echo "FAIL sdc_names_$$$$mode        $$$$unmatched names match nothing" >> $$$$report; \
-	    else echo "PASS sdc_names_$$$$mode        every name matches" >> $$$$report; fi; \
+	        $(call run_layout,scripts/check_route.tcl) > $(LOGS)/$(1)_check_$$mode.log 2>&1 \
+	        || echo "FAIL check_run_$$mode     the check stopped, see $(LOGS)/$(1)_check_$$mode.log" >> $$report; \
+	    unmatched=$$(grep -cE 'not found\.|does nothing' $(LOGS)/$(1)_check_$$mode.log || true); \
+	    if [ "$$unmatched" -gt 0 ]; then echo "FAIL sdc_names_$$mode        $$unmatched names match nothing" >> $$report; \
+	    else echo "PASS sdc_names_$$mode        every name matches" >> $$report; fi; \
 	done
 	@python3 scripts/check_overflow.py --pending signoff/pending --key $(PENDING_PREFIX)grt_overflow $(REPORTS)/5_3_grt_overflow.txt > $(REPORTS)/$(1)_checks_grt.txt || true
 	@cat $(REPORTS)/$(1)_checks_func.txt $(REPORTS)/$(1)_checks_shift.txt $(REPORTS)/$(1)_checks_grt.txt
 	@status=0; \
-	for key in $$$$(grep -h '^FAIL' $(REPORTS)/$(1)_checks_*.txt | awk '{print $$$$2}' | sort -u); do \
-	    if grep -Eq "^$(PENDING_PREFIX)$$$$key[[:space:]]" signoff/pending; then echo "open item $(PENDING_PREFIX)$$$$key: listed in signoff/pending"; \
-	    else echo "route check: $$$$key fails and is not listed"; status=1; fi; \
-	done; exit $$$$status
+	for key in $$(grep -h '^FAIL' $(REPORTS)/$(1)_checks_*.txt | awk '{print $$2}' | sort -u); do \
+	    if grep -Eq "^$(PENDING_PREFIX)$$key[[:space:]]" signoff/pending; then echo "open item $(PENDING_PREFIX)$$key: listed in signoff/pending"; \
+	    else echo "route check: $$key fails and is not listed"; status=1; fi; \
+	done; exit $$status
 endef
 
 route-check: $(FINAL_DEF)
