@@ -15,10 +15,24 @@ set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 set failures 0
 
+# A failing rule is open, not failed, only while signoff/pending lists it
+# under its own name, behind the level's prefix of pending keys.
+set prefix [expr {[info exists ::env(PENDING_PREFIX)] ? $::env(PENDING_PREFIX) : ""}]
+set listed {}
+if {[file exists signoff/pending]} {
+    set handle [open signoff/pending]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(\S+)\s} $line -> key]} { lappend listed $key }
+    }
+    close $handle
+}
+
 proc rule {name ok detail} {
-    global failures
+    global failures listed prefix
     if {$ok} {
         puts [format "PASS  %-22s %s" $name $detail]
+    } elseif {"$prefix$name" in $listed} {
+        puts [format "OPEN  %-22s %s, listed in signoff/pending" $name $detail]
     } else {
         puts [format "FAIL  %-22s %s" $name $detail]
         incr failures

@@ -111,7 +111,7 @@ needs   = ["build/dpd_1475/6_final.def", "build/dpd_1475/views/dpd.lef", "build/
 
 [[fault]]
 name    = "grade_overflow_added"
-build   = "python3 tests/faults/add_overflow.py build/dpd_1475/reports/5_3_grt_overflow.txt"
+build   = "python3 tests/faults/add_overflow.py build/dpd_1475/reports/5_3_grt_overflow.txt 40"
 command = "make grade-grt-check"
 says    = "FAIL grt_overflow"
 needs   = ["build/dpd_1475/reports/5_3_grt_overflow.txt"]

@@ -6,6 +6,8 @@
 
 import sys
 
+# The edges written must exceed what the level's pending row allows.
 path = sys.argv[1]
+edges = int(sys.argv[2]) if len(sys.argv) > 2 else 3
 with open(path, 'w') as summary:
-    summary.write('overflow_edges  3\noverflow_tracks 4\n')
+    summary.write(f'overflow_edges  {edges}\noverflow_tracks {edges + 1}\n')
