@@ -229,6 +229,30 @@ extracted layout, where the others give the router's.
      - 175
      - 0
      - 24,202
+   * - ``grade_first``
+     - Release 2.0 at 678 ps, final, the flow's timing
+     - 4.1
+     - 0.0
+     - 13.5
+     - 91
+     - 0
+     - 24,162
+   * - ``grade_bands``
+     - Release 2.0, whole sign-off run, SIGNOFF FAIL
+     - 5.8
+     - 0.0
+     - 13.3
+     - 22
+     - 0
+     - 24,022
+   * - ``grade_pass``
+     - Release 2.0, whole sign-off run
+     - 7.0
+     - 0.0
+     - 12.8
+     - 15
+     - 0
+     - 23,841
 
 The records are ``runs/layout_first_route.rst`` for the first two rows and
 ``runs/signoff_first.rst`` for the third, all at K = 6. The last row is the
@@ -258,4 +282,10 @@ is the release run of a clean clone that rebuilt release 1.0 exactly and
 signed off both releases. The row ``full_rate_bench`` (``runs/full_rate_bench.rst``) is
 the sign-off of both releases with the full-rate workload in the bench and
 every run passing at 0.678 ns as well; the layouts are those of
-``release_1_1``, and release 1.0's figures are unchanged.
+``release_1_1``, and release 1.0's figures are unchanged. The rows ``grade_first``,
+``grade_bands`` and ``grade_pass`` (``runs/grade_layout.rst``) are release
+2.0, release 1.1's RTL at 678 ps: the first layout with release 1.0's
+settings, the layout with read bands at global placement, whose sign-off
+failed on port skew and static drop, and the kept layout with wider M5
+strap pitch, bands for lags 0 and 1 and repeated sizing of slow tree
+buffers. Their overflow is open under ``grade_grt_overflow``.
