@@ -245,9 +245,9 @@ each. E-4 was found later by the release 1.1 testbench.
 =============
 
 The plan of a second speed grade at 678 ps (1,474.56 MS/s at the DAC port)
-had the same review. The finding below concerns the testbench, which that
-grade keeps unchanged, and is fixed in the bench of both releases 1.0 and
-1.1 before work on the grade starts.
+had the same review. Finding S-1 concerns the testbench, which that grade
+keeps unchanged, and is fixed in the bench of both releases 1.0 and 1.1
+before work on the grade starts. S-2 to S-6 concern the grade itself.
 
 .. list-table::
    :header-rows: 1
@@ -276,3 +276,59 @@ grade keeps unchanged, and is fixed in the bench of both releases 1.0 and
        from ``+period_ns``.
      - ``fullrate`` at 0.709 and 0.678 ns (run ``full_rate_bench``), fault
        ``dac_valid_gap``
+   * - S-2
+     - Release 1.0 ended at +22.3 ps before recovery and +9.8 ps after it,
+       worst in ``u_im3``, which at 678 ps is about -9 and -21 ps, and
+       synthesis aimed at 650 and 600 ps stopped near 688 ps. The bench and
+       the Interface fix the latency at 10 and 12 cycles, so the latency
+       bound's spare stages cannot be used.
+     - serious
+     - The premise was tested at placement before any stage was split.
+       Release 1.1's RTL, synthesized at 678 ps and placed with scan flops,
+       clock gates, OCV and uncertainty, meets setup at SS on ideal clocks
+       with +15.9 ps, its worst stages within 2 ps of each other, so no
+       stage was rebalanced and the grade's RTL is release 1.1's (Emory-DPD
+       Specification, section 18.3). A patch in ``grade/`` would apply to a
+       copy of release 1.1's sources.
+     - Placed setup of run ``grade_first``; the bench's latency checks at
+       0.678 ns in ``signoff/dpd_1475.toml``; routed setup at every corner
+       in the grade's whole sign-off run
+   * - S-3
+     - The floorplan check holds start utilization to 63 +/- 0.5% of the
+       frozen core, 9,928 to 10,281 um2 of synthesized area, which a
+       growing netlist leaves although its outline is right.
+     - serious
+     - The grade's floorplan check holds the die and pins to release 1.0's,
+       reports the start utilization in the fixed die (62.3% at 678 ps), and
+       holds each region to 65% placed density after growth.
+     - ``make grade-check-floorplan`` on the placed and final DEF, fault
+       ``grade_pin_moved``
+   * - S-4
+     - Narrowing the tap channel moves bank 1, the east region and the 86
+       APB, clock and reset pins with them, so ``[frozen]`` pins fails and
+       the abstract changes.
+     - serious
+     - The grade places its pins from ``grade/pins.def``, the pins of
+       release 1.0's final DEF, which every whole run extracts again and
+       compares. The grade's channel moved by 2 um with every pin in place.
+     - ``[frozen]`` ports, pins, pin order and outline against release 1.0's
+       final DEF; ``make grade-pins-check``; the grade's floorplan check
+   * - S-5
+     - The plan scaled the SRAM budgets by 709 / 678 = 1.046, where the
+       gain tables are read once per composite sample and the capture
+       memories written once per band sample, both a factor of 1.2.
+     - minor
+     - The grade's budgets are 7.2 and 2.4 mW, with the basis stated
+       (Emory-DPD Specification, section 18.1).
+     - Static IR drop of the grade's whole sign-off run with the
+       ``fullrate`` activity
+   * - S-6
+     - With only the grade's lock, design and bench checks in CI, a landing
+       that breaks the grade's routing or slack passes CI.
+     - minor
+     - CI places and routes the grade through detailed routing, with its
+       early sign-off, placed slack, floorplan check, route check,
+       equivalence and scan shift of the routed netlist. To stay within 30
+       minutes, CI stops release 1.0 at detailed routing too; ``make
+       signoff`` runs the rest (README, section Test).
+     - The CI run of the grade's first landing (``runs/grade_layout.rst``)

@@ -329,3 +329,42 @@ Power and leakage          403 more standard cells (83,589), an increase of 0.5%
 Software that backs off the gain tables reads CLIP_COUNT, which holds at
 0xFFFF, and clears it by writing 0x800 to STATUS_CLEAR. A write of 0xBC0
 clears it together with the four FIFO flags.
+
+12 Release 2.0
+==============
+
+Release 2.0 is release 1.1 at 678 ps (Emory-DPD Specification, section 18),
+rebuilt from synthesis with release 1.0's pins. Its views stand in
+``views_2_0/``, built by ``make grade-views`` from the grade's final
+database in ``build/dpd_1475``. The changes for the chip against release
+1.1 are listed below, with the figures of the whole sign-off run
+``grade_pass``.
+
+=========================  ==========================================================================
+Item                       Release 2.0 against release 1.1
+=========================  ==========================================================================
+Registers and behaviour    unchanged, cycle for cycle
+Pins, pin order, layers    unchanged; ``views_2_0/dpd.lef`` equals ``views/dpd.lef`` but for its first
+                           line, so the abstract's pins and obstructions are release 1.0's
+Outline, keep-out, grid    unchanged die, keep-out and M9 supply pins. Inside the block the M5 straps
+                           stand every 10.8 um instead of 5.4 um, which the abstract does not show
+Clocks and budgets         ``clk`` at 678 ps; band inputs 271.2 ps, DAC outputs 305.1 ps and
+                           observation inputs 339.0 ps, each against the mean clock arrival; APB,
+                           ``pclk`` and the shift mode unchanged
+Timing models              written anew at SS, TT and FF from the grade's layout; port skew 23.3 ps
+                           (at most 33.9 ps) against 28.3 ps in release 1.1, and a mean ``clk``
+                           arrival of 289 ps at SS
+Scan                       32 chains stitched anew by location, 238 to 339 flops; the test program's
+                           chain table must take the lengths of the grade's chain report
+Power and drop             122.0 mW with the full-rate workload at TT, 93.8 mW of it the SRAM
+                           budgets of 7.2 and 2.4 mW a macro; static drop 1.88% on VDD and 1.86% on
+                           VSS, an estimate, since the SRAM views carry no power data
+Threshold mix              SLVT 23.3%, LVT 20.2%, RVT 56.5% of 82,598 cells after recovery, against
+                           35.8%, 24.7% and 39.5% before; standard-cell leakage at TT 0.189 mW
+=========================  ==========================================================================
+
+The block is not signed off at this grade. Two targets of the layout stay
+open, as ``signoff/pending`` lists: 15 gcell edges of global-route overflow
+in the tap channel, which detailed routing clears with 0 violations, and
+the capture region at 69.2% placed density after growth against 65%. Neither
+changes a view that the chip reads.

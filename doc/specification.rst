@@ -1019,3 +1019,136 @@ Repair     Setup and hold are repaired on extracted wires only where a path miss
            every release cell kept as it is, so that only new cells are sized and only
            buffers are added. Fill is removed only around them.
 =========  ====================================================================================
+
+18 Release 2.0
+==============
+
+Release 2.0 is release 1.1 at a second speed grade, 678 ps (1,474.9 MHz)
+at SS, 0.63 V and 100 C with 5% OCV, for the radio's 400 MHz variant, in
+which each band runs at 368.64 MS/s and the DAC port at 1,474.56 MS/s. It
+is a drop-in for release 1.1. The die, every pin with its layer, shape and
+order, the keep-out and the supply pins are those of release 1.0, and every
+port and every register that APB reaches behaves as in release 1.1, cycle
+for cycle. Only the timing models and the SDC's clock and budgets differ
+for chip integration. Releases 1.0 and 1.1 stay as they are.
+
+18.1 Targets
+------------
+
+Every target of this specification holds for the grade, except the clock
+and the figures that follow from it, which are listed below.
+
+=============================================  ==================  ==================
+Item                                           Release 1.x         Release 2.0
+=============================================  ==================  ==================
+Core clock at SS, 5% OCV                       709 ps              678 ps
+Band inputs (40%)                              283.6 ps            271.2 ps
+DAC outputs (45%)                              319.1 ps            305.1 ps
+Observation inputs (50%)                       354.5 ps            339.0 ps
+Port skew at port registers (5%)               35.45 ps            33.9 ps
+Longest ``set_max_delay``                      709 ps              678 ps
+SRAM power for IR drop, gain table, capture    6.0 and 2.0 mW      7.2 and 2.4 mW
+Activity for power and IR drop                 ``workload`` run    ``fullrate`` run
+Rate at the DAC port, ``fullrate`` run         not a target        1,474.56 MS/s
+=============================================  ==================  ==================
+
+The SRAM budgets follow the access rate, not the clock. A gain table is
+read once per composite sample and a capture memory written once per band
+sample, so both rise by 1,474.56 / 1,228.8 = 1.2. The full-rate workload
+gives both bands a sample every 4 cycles, so the composite register takes a
+sample at every edge. The latency stays at 10 cycles from the band ports
+to the composite register and 12 from there to the DAC port register.
+
+18.2 Budgets at 678 ps
+----------------------
+
+The stage budget of section 14.1 at the grade's period is derived below.
+
+==============================================================  ==========
+Item                                                            ps
+==============================================================  ==========
+Core period                                                     678
+Setup uncertainty                                               -21
+Clock derate, 5% late and 5% early on 150 ps of unshared tree   -15
+LVT scan flop, 60 ps clock to output and 30 ps setup, +5%       -95
+Path available with derate                                      547
+Logic at SS without derate (547 / 1.05)                         521
+==============================================================  ==========
+
+The stages on either side of an SRAM, with the clock 50 ps early as in
+section 14.2, are derived below.
+
+==========================================  ===============  ==================
+Item                                        S4 address (ps)  S5 read data (ps)
+==========================================  ===============  ==================
+Core period                                 678              678
+Setup uncertainty and clock derate          -36              -36
+SRAM clock 50 ps early                      -50              +50
+Launch (flop clock to output, or read)      -63              -240
+Capture setup (SRAM pin, or flop)           -55              -32
+Path available with derate                  474              420
+Logic at SS without derate                  451              400
+==========================================  ===============  ==================
+
+The port budgets of section 14.3 at 678 ps are derived below.
+
+================  ===============  ============  ===================================================
+Ports             External         Inside (ps)   Derivation
+================  ===============  ============  ===================================================
+``band_*`` in     40%, 271.2 ps    337           (678 - 271.2 - 21 - 32 setup) / 1.05
+``obs_*`` in      50%, 339.0 ps    272           (678 - 339.0 - 21 - 32 setup) / 1.05
+``dac_*`` out     45%, 305.1 ps    275           (678 - 305.1 - 21 - 63 clock to output) / 1.05
+================  ===============  ============  ===================================================
+
+APB, the scan shift mode and the test ports keep the budgets of section
+14.3. In the grade's ``func`` mode the test ports are held to 50% of 678 ps.
+
+18.3 RTL
+--------
+
+The grade's RTL is release 1.1's. Its build copies release 1.1's sources and
+applies any patch of ``grade/`` on top, so that a stage could be rebalanced
+at fixed latency without touching releases 1.0 and 1.1. None was needed.
+Synthesized at 678 ps and placed with scan flops, clock gates, OCV and
+uncertainty, release 1.1's RTL meets setup at SS on ideal clocks with
++15.9 ps. Its worst paths are the IM3 coefficient stage, the IM3 products,
+the tap complex multiply and the band B rotator, each within 2 ps of the
+others, so no stage stands out to be split. The RTL was frozen there, since
+the bound for freezing is a placed miss of at most 5% of the period
+(33.9 ps). The records are in ``runs/grade_layout.rst``.
+
+18.4 Layout
+-----------
+
+The grade runs release 1.0's stages into its own folder with the settings of
+``flow/settings_1475.tcl`` on top of the release's. The differences are
+listed below, each with the reason that the grade's runs gave for it.
+
+=================  ==========================================================================
+Item               Grade
+=================  ==========================================================================
+Pins               Placed from ``grade/pins.def``, the die and the 284 signal pins of release
+                   1.0's final DEF as ``make grade-pins`` extracts them, not from the regions.
+                   Every whole run extracts them again and compares.
+Tap channel        67.5 um on the plan's 214 um core, 2 um wider than release 1.0's on the real
+                   one. Bank 1 moves east by that much, and the east region gives the room.
+M5 straps          Every 10.8 um instead of 5.4 um, since the via stacks of each strap pair to
+                   the rails take M2 and M4 tracks where the channel's wiring is densest.
+Read bands         Global placement holds the channel to 45% density over a band 14 um high at
+                   the foot of the lag 0 and lag 1 SRAMs, where the read-data pins of both
+                   banks lie. The bands are dropped before repair, like the east fence.
+Hold repair        May use the kit's RVT delay cells (``HB1xp67`` to ``HB4xp67``), which are
+                   barred from synthesis and setup repair.
+Tree buffers       The ECO sizes a tree buffer whose output slew is over 50 ps at SS up to three
+                   times, where release 1.0 does it once.
+=================  ==========================================================================
+
+With the wider strap pitch the grade's static drop is 1.88% at the
+full-rate workload, within the 2.5% of section 14.4.
+
+The floorplan check of the grade holds the die and every pin to
+``grade/pins.def``, reports the start utilization in the fixed die, and
+holds each region to at most 65% placed density after growth, with fill
+taken out. The sign-off configuration ``signoff/dpd_1475.toml`` holds the
+ports, pins, pin order and outline to release 1.0's final DEF
+(``[frozen]``).
