@@ -186,8 +186,8 @@ committed settings, and gave the figures of trial M to the last digit.
 Recovery took SLVT from 35.8% to 23.3% and RVT from 39.5% to 56.5%, fewer
 cells than in ``grade_first`` keeping the 15 ps guard, and the ECO sized 16
 tree buffers. The whole sign-off run with ``--record`` on that layout, made on the
-tree of the commit titled "List the grade's open items: ...", ended as
-below, with every check passed and its figures written to
+tree of the commit titled "tools: the steps of the grade, the routed checks
+that CI reaches, and the tools behind them", ended as below, with every check passed and its figures written to
 ``runs/signoff.csv``. An earlier whole run of the same layout failed only
 the faults check, whose overflow fault wrote fewer edges than the pending
 row allows and whose moved pin the floorplan check's pending key hid; both
@@ -242,17 +242,35 @@ lie on three M5 strap columns between the read bands of lags 2 and 1,
 beside the APB registers and the core control, and on the write-data pin
 edge of the lag 1 bank 1 SRAM.
 
-7. Release 1.0 and CI
-=====================
+7. Release 1.0, bench and CI
+============================
 
 Release 1.0's final DEF and netlist, rebuilt twice with every flow change of
-these runs, equal the release run's (``make release-1.0-check``).
+these runs, equal the release run's (``make release-1.0-check``). Its
+sign-off faults pass (6 of 6), and its route and floorplan checks on the
+rebuilt final database pass as before. By the grade's floorplan check,
+release 1.0's final DEF holds the capture region at 70.0% after growth
+(west 63.1%, channel 63.8%, south 63.8%), so the grade's 69.2% there is no
+more than the signed-off release has.
+
+The grade's bench, release 1.1's, passes all twelve runs on the grade's
+sources at 0.678 ns and at 0.709 ns in Verilator (``make -C
+build/dpd_1475/src/tb PERIOD=...``).
+
+``.ci/run`` on a clean clone of the commit titled "Document release 2.0:
+..." passed in 1,093 s (18 minutes) at 8 threads with an empty HOME. Both
+layouts reached detailed routing with every check passing or listed, the
+routed netlists of both were proved equal to their RTL, and the grade's
+placed DEF in the clone equalled the one of ``grade_pass``, from the same
+synthesized netlist. The commits after it change only records and
+documents.
 
 8. Not run
 ==========
 
-No release run of a clean clone was made for release 2.0. The grade was not
-built from a clean checkout by ``make release``. The sign-off runs of
-releases 1.0 and 1.1 were not repeated, since their RTL, constraints and
+No release run of a clean clone was made for release 2.0, and ``make
+signoff`` was not run end to end: its parts for the grade were run one by
+one on the layout of ``grade_pass``, and those of releases 1.0 and 1.1 were
+not repeated beyond the checks above, since their RTL, constraints and
 layouts did not change. The overflow and the capture region's density stay
 open (``signoff/pending``).
