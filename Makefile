@@ -370,13 +370,19 @@ ECO_RTL      = $(addprefix $(ECO_SRC)/,$(RTL))
 
 $(eval $(call stage_hash,eco_src,$(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py))
 
+# $(call patched_copy,FOLDER,PATCHES,LABEL): a copy of the sources in FOLDER
+# with the patches applied in order
+define patched_copy
+	@rm -rf $(1) && mkdir -p $(1)
+	@tar -cf - $(ECO_SOURCES) | tar -xf - -C $(1)
+	@for patch in $(2); do \
+	    patch -d $(1) -p1 --no-backup-if-mismatch --quiet < $$patch || { echo "$(3): $$patch does not apply"; exit 1; }; \
+	done
+endef
+
 eco-src: $(ECO_SRC)/.patched
 $(ECO_SRC)/.patched: $(BUILD)/.eco_src.hash
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@tar -cf - $(ECO_SOURCES) | tar -xf - -C $(ECO_SRC)
-	@for patch in $(ECO_PATCHES); do \
-	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
-	done
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES),eco)
 	@python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $(ECO)/design.json
 	@touch $@
 	@echo "eco: $(ECO_PATCHES) applied to a copy in $(ECO_SRC)"
@@ -586,11 +592,7 @@ $(GRADE)/.src.hash: $(ECO_SOURCES) $(GRADE_PATCHES) scripts/eco_design.py FORCE
 grade-src: $(GRADE_SRC)/.patched
 	@:
 $(GRADE_SRC)/.patched: $(GRADE)/.src.hash
-	@rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
-	@tar -cf - $(ECO_SOURCES) | tar -xf - -C $(GRADE_SRC)
-	@for patch in $(GRADE_PATCHES); do \
-	    patch -d $(GRADE_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || { echo "grade: $$patch does not apply"; exit 1; }; \
-	done
+	$(call patched_copy,$(GRADE_SRC),$(GRADE_PATCHES),grade)
 	@python3 scripts/eco_design.py $(GRADE_SRC)/design.json $(GRADE_SRC) $(GRADE)/design.json \
 	    --period $(GRADE_PERIOD) --sdc $(GRADE_SDC)_func.sdc
 	@touch $@
@@ -628,6 +630,8 @@ grade-pins-check: $(FINAL_DEF)
 grade-%: $(GRADE_SRC)/.patched
 	@$(MAKE) --no-print-directory $* $(grade_vars)
 
+GRADE_CHECKS = route-check review-layout equivalence scan-shift xcheck clock-report vt-mix
+
 # The grade's sign-off: its pins against release 1.0's final DEF, the
 # sign-off command on its configuration, then the project's checks on its
 # final database. Any failure fails the target.
@@ -638,11 +642,5 @@ grade-signoff: $(GRADE_SRC)/.patched
 	$(MAKE) --no-print-directory grade-pins-check || status=1; \
 	signoff run signoff/dpd_1475.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(GRADE)/logs/signoff.log || status=1; \
 	$(MAKE) --no-print-directory grade-check-floorplan CHECK_DEF=$(GRADE)/6_final.def || status=1; \
-	$(MAKE) --no-print-directory grade-route-check || status=1; \
-	$(MAKE) --no-print-directory grade-review-layout || status=1; \
-	$(MAKE) --no-print-directory grade-equivalence || status=1; \
-	$(MAKE) --no-print-directory grade-scan-shift || status=1; \
-	$(MAKE) --no-print-directory grade-xcheck || status=1; \
-	$(MAKE) --no-print-directory grade-clock-report || status=1; \
-	$(MAKE) --no-print-directory grade-vt-mix || status=1; \
+	for check in $(GRADE_CHECKS); do $(MAKE) --no-print-directory grade-$$check || status=1; done; \
 	exit $$status
