@@ -258,7 +258,9 @@ sources at 0.678 ns and at 0.709 ns in Verilator (``make -C
 build/dpd_1475/src/tb PERIOD=...``).
 
 ``.ci/run`` on a clean clone of the commit titled "Document release 2.0:
-..." passed in 1,093 s (18 minutes) at 8 threads with an empty HOME. Both
+..." passed in 1,093 s (18 minutes) at 8 threads with an empty HOME, and on
+one of the commit titled "make: one recipe makes the patched copies of
+releases 1.1 and 2.0, ..." in 998 s (17 minutes). Both
 layouts reached detailed routing with every check passing or listed, the
 routed netlists of both were proved equal to their RTL, and the grade's
 placed DEF in the clone equalled the one of ``grade_pass``, from the same
