@@ -52,6 +52,24 @@ file delete -force $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report
 
 # ----------------------------------------------------------------------------
+# Spreading at overflowing edges
+# ----------------------------------------------------------------------------
+# Where the settings ask for it, the cells beside each overflowing gcell edge
+# get padding, the detailed placer spreads them, and global routing reroutes
+# the nets whose pins moved. A round repeats while edges overflow, and each
+# round keeps the padding of the rounds before it.
+for {set round 1} {$round <= $spread_rounds} {incr round} {
+    set boxes [overflow_boxes $congestion_report]
+    if {![llength $boxes]} break
+    global_route -start_incremental
+    set padded [pad_congested_cells $boxes $spread_window $spread_sites]
+    detailed_placement
+    file delete -force $congestion_report
+    global_route -end_incremental -congestion_report_file $congestion_report
+    puts "spreading round $round: [llength $boxes] edges before, $padded cells padded, [llength [overflow_boxes $congestion_report]] edges after"
+}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing

@@ -36,7 +36,13 @@ odb::dbBox_create $fence $x0 $y0 $x1 $y1
 set fence_group [odb::dbGroup_create $fence east_units]
 set fenced 0
 foreach inst [$block getInsts] {
-    if {[regexp {^(u_output|u_obs_filter_b)\.} [$inst getName]]} { $fence_group addInst $inst; incr fenced }
+    set name [$inst getName]
+    if {$east_units_except ne "" && [regexp $east_units_except $name]} continue
+    if {[regexp $east_units $name] || ($east_register_units ne "" && [[$inst getMaster] isSequential]
+                                       && [regexp $east_register_units $name])} {
+        $fence_group addInst $inst
+        incr fenced
+    }
 }
 puts "east fence: $fenced cells"
 
@@ -53,6 +59,29 @@ if {$read_band_density > 0} {
         lappend bands [create_blockage -region [list $channel_x0 $band_y0 $channel_x1 $band_y1] -max_density $read_band_density]
         puts [format "read band: %.2f to %.2f um at %d%%" $band_y0 $band_y1 $read_band_density]
     }
+}
+
+# Where the settings ask for it, the channel between the read band of lag 2
+# and the foot of lag 1 keeps its cells sparser too, since the bank and
+# read-back multiplexers of lag 2, the APB registers and the core control
+# meet there.
+if {$lower_channel_density > 0} {
+    lassign [dict get $plan channel] channel_x0 channel_y0 channel_x1 channel_y1
+    foreach inst [$block getInsts] {
+        if {[regexp {u_lag2_bank0\W+u_sram$} [$inst getName]]} { set lag2_y0 [expr {double([[$inst getBBox] yMin]) / $dbu}] }
+        if {[regexp {u_lag1_bank0\W+u_sram$} [$inst getName]]} { set lag1_y0 [expr {double([[$inst getBBox] yMin]) / $dbu}] }
+    }
+    set band_y0 [expr {$lag2_y0 + $read_band_height}]
+    lappend bands [create_blockage -region [list $channel_x0 $band_y0 $channel_x1 $lag1_y0] -max_density $lower_channel_density]
+    puts [format "lower channel band: %.2f to %.2f um at %d%%" $band_y0 $lag1_y0 $lower_channel_density]
+}
+
+# Where the settings ask for it, the capture region keeps room for the hold
+# buffers that repair later puts on the capture memories' write data and the
+# scan inputs beside them.
+if {$capture_density > 0} {
+    lappend bands [create_blockage -region [dict get $plan capture] -max_density $capture_density]
+    puts [format "capture band: %s at %d%%" [dict get $plan capture] $capture_density]
 }
 
 global_placement -timing_driven -density $place_density

@@ -85,3 +85,43 @@ proc report_overflow {congestion_file out} {
     close $file
     puts "global route overflow: $edges gcell edges, $tracks tracks"
 }
+
+# Returns the overflowing gcell edges of a congestion report as boxes
+# {x0 y0 x1 y1} in microns.
+proc overflow_boxes {congestion_file} {
+    set boxes {}
+    if {![file exists $congestion_file]} { return $boxes }
+    set report [open $congestion_file]
+    while {[gets $report line] >= 0} {
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            lappend boxes [list $x0 $y0 $x1 $y1]
+        }
+    }
+    close $report
+    return $boxes
+}
+
+# Gives each movable standard cell whose centre lies within window um of an
+# overflowing gcell edge the padding of sites on each side, and returns how
+# many cells it padded.
+proc pad_congested_cells {boxes window sites} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set names {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isFixed] || [regexp {^(TAPCELL|FILLER)} [$master getName]]} continue
+        lassign [$inst getLocation] x y
+        set cx [expr {($x + [$master getWidth] / 2.0) / $dbu}]
+        set cy [expr {($y + [$master getHeight] / 2.0) / $dbu}]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$cx > $x0 - $window && $cx < $x1 + $window && $cy > $y0 - $window && $cy < $y1 + $window} {
+                lappend names [$inst getName]
+                break
+            }
+        }
+    }
+    foreach name $names { set_placement_padding -instances [list $name] -left $sites -right $sites }
+    return [llength $names]
+}

@@ -79,10 +79,28 @@ set pin_layers         {M2 M3 M4}
 # Placement
 # ----------------------------------------------------------------------------
 set place_density      0.66
+# Units that global placement holds in the east region, units whose
+# registers alone it holds there, and cells of either that it leaves free.
+set east_units         {^(u_output|u_obs_filter_b)\.}
+set east_register_units {}
+set east_units_except  {}
+# Densities in percent that global placement holds over the read bands of
+# the listed lags (each read_band_height um high), over the capture region
+# and over the channel between the read band of lag 2 and the foot of lag 1;
+# 0 leaves that band out.
 set read_band_density  0
+set capture_density    0
+set lower_channel_density 0
 set read_band_height   14.0
 set read_band_lags     {0 1 2}
 set port_buffer        BUFx4_ASAP7_75t_R
+
+# Rounds of spreading at overflowing gcell edges after repair at global
+# routing, the distance from an edge within which a cell is padded, and the
+# padding in sites on each side.
+set spread_rounds      0
+set spread_window      1.5
+set spread_sites       2
 
 # ----------------------------------------------------------------------------
 # Clock tree
