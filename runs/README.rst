@@ -253,6 +253,22 @@ extracted layout, where the others give the router's.
      - 15
      - 0
      - 23,841
+   * - ``release_2_0``
+     - Releases 1.0, 1.1 and 2.0, release run of a clean clone (2.0 shown)
+     - 7.0
+     - 0.0
+     - 12.8
+     - 15
+     - 0
+     - 23,841
+   * - ``grade_west``
+     - Release 2.0, wider west column, whole sign-off run, SIGNOFF FAIL
+     - 7.3
+     - 0.0
+     - 12.8
+     - 15
+     - 0
+     - 23,916
 
 The records are ``runs/layout_first_route.rst`` for the first two rows and
 ``runs/signoff_first.rst`` for the third, all at K = 6. The last row is the
@@ -288,4 +304,11 @@ every run passing at 0.678 ns as well; the layouts are those of
 settings, the layout with read bands at global placement, whose sign-off
 failed on port skew and static drop, and the kept layout with wider M5
 strap pitch, bands for lags 0 and 1 and repeated sizing of slow tree
-buffers. Their overflow is open under ``grade_grt_overflow``.
+buffers. Their overflow is open under ``grade_grt_overflow``. The row
+``grade_west`` (``runs/grade_west.rst``) is a layout with the west column
+4 um wider and spreading at the overflowing edges, which held every region
+under 65% but failed the static drop (2.90%) in the strip beside bank 0, so
+it was not kept; its overflow is 13 edges over by 15 tracks. The row
+``release_2_0`` (``runs/release_2_0.rst``) is the release run of a clean
+clone that rebuilt release 1.0 exactly and the grade as in ``grade_pass``,
+and signed off all three configurations under the release bars.

@@ -270,8 +270,9 @@ documents.
 8. Not run
 ==========
 
-No release run of a clean clone was made for release 2.0, and ``make
-signoff`` was not run end to end: its parts for the grade were run one by
+No release run of a clean clone was made for release 2.0 in these runs
+(it was made later, ``runs/release_2_0.rst``), and ``make signoff`` was not
+run end to end: its parts for the grade were run one by
 one on the layout of ``grade_pass``, and those of releases 1.0 and 1.1 were
 not repeated beyond the checks above, since their RTL, constraints and
 layouts did not change. The overflow and the capture region's density stay

@@ -37,21 +37,22 @@ between them could bring both under 65%. The east region, fenced at global
 placement to the output stage and observation filter B, held 30%, where
 the plan sizes it at 39%.
 
-2. Fix
-======
+2. Change tried
+===============
 
-The west column, and with it the capture region, is 4 um wider in the
+The west column, and with it the capture region, was made 4 um wider in the
 plan's coordinates (``plan_west_width`` 54, 3.9 um in the core), taken
 from the east region: the gain-table columns and the tap channel move east
 by 3.9 um with unchanged widths, and the pins stay at release 1.0's places
 (``grade/pins.def``). A placement band over the capture region, the other
 fix that the cause suggests, pushed its cells into the south region
-(attempts O and Q below), so it is not kept; the setting stays in the flow
+(attempts O and Q below), so it was not taken further; the setting stays in the flow
 (``capture_density``, off).
 
 The overflow of the wider column lay on the gcell columns of two M5 strap
 pairs in the lower channel (31 edges, attempt P). The grt stage now has a
-spreading step (``spread_rounds``, off for release 1.0): the movable cells
+spreading step (``spread_rounds``, off in the settings of release 1.0 and of
+``grade_pass``): the movable cells
 within 1.5 um of each overflowing gcell edge get two sites of padding on
 each side, the detailed placer spreads them, and global routing reroutes
 the nets whose pins moved; a round repeats while edges overflow. Three
@@ -78,8 +79,8 @@ P      west column 4 um wider                       +19.2      31            sou
 Q      N, capture held to 83% at placement          +20.3      5             south 65.7%, capture 61.5%
 R      west column 3 um wider                       +22.4      5             capture 69.6%
 S      N, three rounds of spreading                 +15.7      4             as N
-T      P, three rounds of spreading (kept)          +16.8      13            south 63.3%, capture 63.2%
-U      P, capture at 90%, three rounds of spreading +11.5      14            south 63.5%, capture 59.9%
+T      P, three rounds of spreading (grade_west)    +16.8      13            south 63.3%, capture 63.2%
+U      P, capture at 90%, spreading as T            +11.5      14            south 63.5%, capture 59.9%
 V      T, lower channel held to 83% at placement    +17.8      2             capture 70.1%, west 65.5%
 W      T, lower channel held to 75% at placement    -19.7      11            capture 68.2%, south 64.8%
 X      T, APB registers fenced east                 +9.0       56            south 64.6%, capture 62.0%
@@ -102,7 +103,8 @@ Every width moved the hot gcells against the fixed M5 strap grid, and the
 overflow changed with it (3 to 31 edges) in a way that no setting
 predicted; the capture region's density followed the hold buffers, which
 repair puts beside the memories' pins whatever the width. Only P and its
-spread T hold every region under 65% with margin, and T is kept. A probe
+spread T hold every region under 65% with margin, and T was taken to a
+full layout (section 4). A probe
 of the spreading on N's global route, made outside the flow, took 9 edges
 to 3 with two sites of padding and to 5 with three, so the step helps but
 does not close the overflow by itself.
