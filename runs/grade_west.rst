@@ -177,3 +177,41 @@ off there), and release 2.0 keeps the overflow (15 edges) and the capture
 region's density (69.2%) open. The flow keeps the new settings, off, so
 that the attempts above rebuild from committed files with their settings
 files; T's settings are those named in section 4.
+
+6. A layout for the next step (Z)
+=================================
+
+After the release run, attempt Z fed the strip from both sides: the west
+column 8.5 um wider in the plan's coordinates (``plan_west_width`` 58.5,
+8.3 um in the core) with T's other settings (``spread_rounds`` 3), so that
+bank 0's column, with its halo, starts east of the core strap pair at
+x 56.5 um, and both straps of that pair run the full height of the strip
+(in P and T the pair stopped at the foot of bank 0). It was built from the
+synthesized netlist to the GDS in a build folder of its own at 7 threads
+(1,268 s), and the sign-off command was run on its final DEF with ``--only
+ir,slack,clocks`` and a copy of ``signoff/dpd_1475.toml`` whose ``[files]``
+name that folder.
+
+=================================  =================  =================
+Figure                             ``grade_pass``     Z
+=================================  =================  =================
+Global route overflow (edges)      15                 8 (9 tracks)
+Densest region after growth        capture 69.2%      south 62.3%
+Setup at SS, func (ps)             +7.0               +7.5
+Setup at SS, shift (ps)            +244.1             +251.1
+Hold, worst corner (ps)            +12.8              +13.3
+Port skew (ps, at most 33.9)       23.3               30.5
+Static drop, VDD (%)               1.88               1.88
+SLVT and RVT after recovery (%)    23.3, 56.5         18.6, 58.7
+Router violations                  0                  0
+=================================  =================  =================
+
+The three checks run passed (``SIGNOFF PARTIAL``: slack 36 of 36, ir 2 of
+2, clocks 16 of 16). The east region then holds 45% of its rows. Z was not
+taken further in this session: a whole sign-off run and a release run of a
+clean clone would have taken past the time left, and the released commit
+stays the one of ``grade_pass``'s layout (``runs/release_2_0.rst``). Its
+overflow of 8 edges would stay open; its other figures meet every target
+that the partial run read. The whole sign-off run (power, DRC, LVS,
+equivalence, faults and the rest) was not run on it.
+
