@@ -207,11 +207,22 @@ Router violations                  0                  0
 =================================  =================  =================
 
 The three checks run passed (``SIGNOFF PARTIAL``: slack 36 of 36, ir 2 of
-2, clocks 16 of 16). The east region then holds 45% of its rows. Z was not
+2, clocks 16 of 16) in 657 s. The east region then holds 45% of its rows. Z was not
 taken further in this session: a whole sign-off run and a release run of a
 clean clone would have taken past the time left, and the released commit
 stays the one of ``grade_pass``'s layout (``runs/release_2_0.rst``). Its
 overflow of 8 edges would stay open; its other figures meet every target
-that the partial run read. The whole sign-off run (power, DRC, LVS,
-equivalence, faults and the rest) was not run on it.
+that the partial run read.
+
+A second partial run on the same layout, with every check but lock,
+bench, coverage, mutants, rebuilt, faults and record, passed 24 checks,
+among them frozen (ports, pins, pin order and outline against release
+1.0's final DEF), equiv, lvs, drc (0 violations), electrical, slack,
+clocks, power (121.7 mW on the run ``test=fullrate,cases=cases``,
+``workload_ns`` 80,943) and ir (1.88%), with 82,934 placed cells. It ended
+SIGNOFF FAIL on ``goals`` alone, whose two items read the bench figures
+``bench_full_rate_msps`` and ``bench_composite_msps`` that only the bench
+check, left out of that run, measures; the RTL and bench are those that
+passed in ``release_2_0``. The bench, coverage, mutants, faults, views and
+record checks, the project's checks and a release run were not run on Z.
 
