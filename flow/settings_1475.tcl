@@ -11,6 +11,15 @@
 # 1.0 put them.
 set plan_channel_width 67.5
 
+# The capture region held 69.2% after growth (run grade_pass), mostly hold
+# buffers on the capture memories' write data and scan inputs. The west
+# column is 8.5 um wider, taken from the east region. Bank 0's column then
+# starts east of the core strap pair at x 56.5 um, so both straps of that
+# pair run the full height of the strip beside bank 0. A column 4 um wider
+# left that strip on one strap pair and failed the static drop at 2.90%
+# (run grade_west).
+set plan_west_width    58.5
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
@@ -40,6 +49,14 @@ set read_band_lags     {0 1}
 # tap channel grew from 1,725 in release 1.0 to 3,222 at 678 ps, most of them
 # on scan inputs and gain-table write data (run grade_first).
 set hold_delay_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+# The edges that still overflow lie on the M5 strap columns in the lower
+# channel. Three rounds of padding the cells beside them took the wider west
+# column's layout from 31 edges to 13 (run grade_west).
+set spread_rounds      3
 
 # ----------------------------------------------------------------------------
 # ECO
