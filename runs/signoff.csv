@@ -18,19 +18,19 @@ dpd,wire_length_um,656066
 dpd_1475,bench_composite_msps,1310.9
 dpd_1475,bench_cycles,9001
 dpd_1475,bench_full_rate_msps,1474.9
-dpd_1475,cell_area_um2,11695.3
+dpd_1475,cell_area_um2,11785.1
 dpd_1475,core_area_um2,36093.4
 dpd_1475,die_area_um2,37760.7
 dpd_1475,excepted_endpoints,2452
 dpd_1475,exceptions,16
-dpd_1475,hold_slack_ns,0.012841
+dpd_1475,hold_slack_ns,0.013321
 dpd_1475,max_delays_ns,0.678
 dpd_1475,period_ns,0.678
-dpd_1475,power_mw,122.024
-dpd_1475,setup_slack_ns,0.007017
+dpd_1475,power_mw,121.725
+dpd_1475,setup_slack_ns,0.007496
 dpd_1475,synth_cells,70969
 dpd_1475,timed_endpoints,46146
-dpd_1475,wire_length_um,642304
+dpd_1475,wire_length_um,654730
 dpd_eco,bench_composite_msps,1253.6
 dpd_eco,bench_cycles,9001
 dpd_eco,bench_full_rate_msps,1410.4
