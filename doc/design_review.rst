@@ -310,7 +310,8 @@ before work on the grade starts. S-2 to S-6 concern the grade itself.
      - serious
      - The grade places its pins from ``grade/pins.def``, the pins of
        release 1.0's final DEF, which every whole run extracts again and
-       compares. The grade's channel moved by 2 um with every pin in place.
+       compares. The grade's channel is 2 um and its west column 8.5 um
+       wider, with every pin in place (run ``grade_west_wide``).
      - ``[frozen]`` ports, pins, pin order and outline against release 1.0's
        final DEF; ``make grade-pins-check``; the grade's floorplan check
    * - S-5

@@ -338,7 +338,7 @@ rebuilt from synthesis with release 1.0's pins. Its views stand in
 ``views_2_0/``, built by ``make grade-views`` from the grade's final
 database in ``build/dpd_1475``. The changes for the chip against release
 1.1 are listed below, with the figures of the whole sign-off run
-``grade_pass``.
+``grade_west_wide``.
 
 =========================  ==========================================================================
 Item                       Release 2.0 against release 1.1
@@ -347,24 +347,26 @@ Registers and behaviour    unchanged, cycle for cycle
 Pins, pin order, layers    unchanged; ``views_2_0/dpd.lef`` equals ``views/dpd.lef`` but for its first
                            line, so the abstract's pins and obstructions are release 1.0's
 Outline, keep-out, grid    unchanged die, keep-out and M9 supply pins. Inside the block the M5 straps
-                           stand every 10.8 um instead of 5.4 um, which the abstract does not show
+                           stand every 10.8 um instead of 5.4 um, and the gain-table columns of
+                           banks 0 and 1 stand 8.3 and 10.2 um further east, which the abstract does
+                           not show
 Clocks and budgets         ``clk`` at 678 ps; band inputs 271.2 ps, DAC outputs 305.1 ps and
                            observation inputs 339.0 ps, each against the mean clock arrival; APB,
                            ``pclk`` and the shift mode unchanged
-Timing models              written anew at SS, TT and FF from the grade's layout; port skew 23.3 ps
-                           (at most 33.9 ps) against 28.3 ps in release 1.1, and a mean ``clk``
-                           arrival of 289 ps at SS
-Scan                       32 chains stitched anew by location, 238 to 339 flops; the test program's
+Timing models              written anew at SS, TT and FF from the grade's layout; port skew 11.1 ps
+                           in the functional mode (at most 33.9 ps) and 30.5 ps in the shift mode,
+                           against 28.3 ps in release 1.1, and a mean ``clk`` arrival at the port
+                           registers of 301 ps at SS
+Scan                       32 chains stitched anew by location, 244 to 341 flops; the test program's
                            chain table must take the lengths of the grade's chain report
-Power and drop             122.0 mW with the full-rate workload at TT, 93.8 mW of it the SRAM
-                           budgets of 7.2 and 2.4 mW a macro; static drop 1.88% on VDD and 1.86% on
+Power and drop             121.7 mW with the full-rate workload at TT, 93.8 mW of it the SRAM
+                           budgets of 7.2 and 2.4 mW a macro; static drop 1.88% on VDD and 1.87% on
                            VSS, an estimate, since the SRAM views carry no power data
-Threshold mix              SLVT 23.3%, LVT 20.2%, RVT 56.5% of 82,598 cells after recovery, against
-                           35.8%, 24.7% and 39.5% before; standard-cell leakage at TT 0.189 mW
+Threshold mix              SLVT 18.6%, LVT 22.7%, RVT 58.7% of 82,917 cells after recovery, against
+                           43.9%, 18.3% and 37.8% before; standard-cell leakage at TT 0.163 mW
 =========================  ==========================================================================
 
-The block is not signed off at this grade. Two targets of the layout stay
-open, as ``signoff/pending`` lists: 15 gcell edges of global-route overflow
-in the tap channel, which detailed routing clears with 0 violations, and
-the capture region at 69.2% placed density after growth against 65%. Neither
-changes a view that the chip reads.
+The block is not signed off at this grade. One target of the layout stays
+open, as ``signoff/pending`` lists: 8 gcell edges of global-route overflow
+in the tap channel, which detailed routing clears with 0 violations. It
+changes no view that the chip reads.

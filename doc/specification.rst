@@ -1132,6 +1132,12 @@ Pins               Placed from ``grade/pins.def``, the die and the 284 signal pi
                    Every whole run extracts them again and compares.
 Tap channel        67.5 um on the plan's 214 um core, 2 um wider than release 1.0's on the real
                    one. Bank 1 moves east by that much, and the east region gives the room.
+West column        58.5 um on the plan's core, 8.5 um wider than release 1.0's. Bank 0, the
+                   channel and bank 1 move east with it, and the east region gives the room.
+                   The west and capture regions, where repair puts the hold buffers of the
+                   capture memories, then stay under 65%. Bank 0 stands east of the core
+                   strap pair at x 56.5 um, which feeds the strip between the capture
+                   memories and bank 0 over its full height.
 M5 straps          Every 10.8 um instead of 5.4 um, since the via stacks of each strap pair to
                    the rails take M2 and M4 tracks where the channel's wiring is densest.
 Read bands         Global placement holds the channel to 45% density over a band 14 um high at
@@ -1139,12 +1145,16 @@ Read bands         Global placement holds the channel to 45% density over a band
                    banks lie. The bands are dropped before repair, like the east fence.
 Hold repair        May use the kit's RVT delay cells (``HB1xp67`` to ``HB4xp67``), which are
                    barred from synthesis and setup repair.
+Spreading          After repair, global routing pads the cells within 1.5 um of each overflowing
+                   gcell edge by two sites on each side, places them again and reroutes, for up
+                   to three rounds.
 Tree buffers       The ECO sizes a tree buffer whose output slew is over 50 ps at SS up to three
                    times, where release 1.0 does it once.
 =================  ==========================================================================
 
-With the wider strap pitch the grade's static drop is 1.88% at the
-full-rate workload, within the 2.5% of section 14.4.
+With the wider strap pitch and the wider west column the grade's static
+drop is 1.88% at the full-rate workload, within the 2.5% of section 14.4,
+and every region holds at most 62.3% placed density after growth.
 
 The floorplan check of the grade holds the die and every pin to
 ``grade/pins.def``, reports the start utilization in the fixed die, and

@@ -269,6 +269,14 @@ extracted layout, where the others give the router's.
      - 15
      - 0
      - 23,916
+   * - ``grade_west_wide``
+     - Release 2.0, west column 8.5 um wider, whole sign-off run
+     - 7.5
+     - 0.0
+     - 13.3
+     - 9
+     - 0
+     - 23,931
 
 The records are ``runs/layout_first_route.rst`` for the first two rows and
 ``runs/signoff_first.rst`` for the third, all at K = 6. The last row is the
@@ -311,4 +319,8 @@ under 65% but failed the static drop (2.90%) in the strip beside bank 0, so
 it was not kept; its overflow is 13 edges over by 15 tracks. The row
 ``release_2_0`` (``runs/release_2_0.rst``) is the release run of a clean
 clone that rebuilt release 1.0 exactly and the grade as in ``grade_pass``,
-and signed off all three configurations under the release bars.
+and signed off all three configurations under the release bars. The row
+``grade_west_wide`` (``runs/grade_west_wide.rst``) is the layout with the
+west column 8.5 um wider, so that a strap pair feeds the strip beside bank
+0 from each side, and three rounds of spreading: every region holds at most
+62.3%, the static drop is 1.88%, and 8 edges of overflow stay open.

@@ -226,3 +226,6 @@ check, left out of that run, measures; the RTL and bench are those that
 passed in ``release_2_0``. The bench, coverage, mutants, faults, views and
 record checks, the project's checks and a release run were not run on Z.
 
+Z's settings were then taken into ``flow/settings_1475.tcl`` and built,
+signed off whole and kept as run ``grade_west_wide``
+(``runs/grade_west_wide.rst``).
