@@ -62,7 +62,7 @@ for {set round 1} {$round <= $spread_rounds} {incr round} {
     set boxes [overflow_boxes $congestion_report]
     if {![llength $boxes]} break
     global_route -start_incremental
-    set padded [pad_congested_cells $boxes $spread_window $spread_sites]
+    set padded [pad_congested_cells $boxes $spread_window $spread_sites $spread_growth]
     detailed_placement
     file delete -force $congestion_report
     global_route -end_incremental -congestion_report_file $congestion_report

@@ -52,6 +52,37 @@ add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
 
 # ----------------------------------------------------------------------------
+# Via gaps
+# ----------------------------------------------------------------------------
+# Each via stack from an M2 rail to an M5 strap takes the M4 tracks across
+# the strap column. Inside a gap box the stacks are taken out, so that
+# horizontal routes cross the column on M4, and the rails there draw their
+# current from the strap pairs on either side.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+foreach gap $strap_via_gaps {
+    lassign $gap x0 y0 x1 y1
+    set removed 0
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getBlockVia]
+                    if {$via eq "NULL" || [[$via getBottomLayer] getName] ni {M2 M3 M4}} continue
+                } elseif {[[$box getTechLayer] getName] ni {M3 M4}} {
+                    continue
+                }
+                if {[$box xMin] < $x0 * $dbu || [$box xMax] > $x1 * $dbu} continue
+                if {[$box yMin] < $y0 * $dbu || [$box yMax] > $y1 * $dbu} continue
+                odb::dbSBox_destroy $box
+                incr removed
+            }
+        }
+    }
+    puts "via gap $gap: $removed shapes taken out"
+}
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 check_power_grid -net VDD

@@ -103,8 +103,11 @@ proc overflow_boxes {congestion_file} {
 
 # Gives each movable standard cell whose centre lies within window um of an
 # overflowing gcell edge the padding of sites on each side, and returns how
-# many cells it padded.
-proc pad_congested_cells {boxes window sites} {
+# many cells it padded. A cell padded in an earlier round gets growth sites
+# more, because the same padding again moves nothing.
+proc pad_congested_cells {boxes window sites {growth 0}} {
+    global spread_padding
+    if {![info exists spread_padding]} { set spread_padding [dict create] }
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set names {}
@@ -122,6 +125,11 @@ proc pad_congested_cells {boxes window sites} {
             }
         }
     }
-    foreach name $names { set_placement_padding -instances [list $name] -left $sites -right $sites }
+    foreach name $names {
+        set padding $sites
+        if {[dict exists $spread_padding $name]} { set padding [expr {[dict get $spread_padding $name] + $growth}] }
+        dict set spread_padding $name $padding
+        set_placement_padding -instances [list $name] -left $padding -right $padding
+    }
     return [llength $names]
 }

@@ -63,6 +63,9 @@ set m8_width           1.6
 set m8_pitch           21.6
 set m9_width           1.6
 set m9_pitch           21.6
+# Boxes (x0 y0 x1 y1 in um) inside which the M5 straps keep no via stacks
+# down to the M2 rails.
+set strap_via_gaps     {}
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -96,11 +99,13 @@ set read_band_lags     {0 1 2}
 set port_buffer        BUFx4_ASAP7_75t_R
 
 # Rounds of spreading at overflowing gcell edges after repair at global
-# routing, the distance from an edge within which a cell is padded, and the
-# padding in sites on each side.
+# routing, the distance from an edge within which a cell is padded, the
+# padding in sites on each side, and the sites added to the padding of a
+# cell that a later round pads again.
 set spread_rounds      0
 set spread_window      1.5
 set spread_sites       2
+set spread_growth      0
 
 # ----------------------------------------------------------------------------
 # Clock tree
