@@ -323,4 +323,8 @@ and signed off all three configurations under the release bars. The row
 ``grade_west_wide`` (``runs/grade_west_wide.rst``) is the layout with the
 west column 8.5 um wider, so that a strap pair feeds the strip beside bank
 0 from each side, and three rounds of spreading: every region holds at most
-62.3%, the static drop is 1.88%, and 8 edges of overflow stay open.
+62.3%, the static drop is 1.88%, and 8 edges of overflow stay open. The
+attempts G1 to G7 (``runs/grade_via_gaps.rst``) took the via stacks out of
+the strap columns where that overflow lies and took the overflow at global
+routing to 1 to 3 edges, none to 0; they are not in the table, since none
+was signed off.
