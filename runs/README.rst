@@ -277,6 +277,14 @@ extracted layout, where the others give the router's.
      - 9
      - 0
      - 23,931
+   * - ``release_2_0_wide``
+     - Releases 1.0, 1.1 and 2.0, release run of a clean clone (2.0 shown)
+     - 7.5
+     - 0.0
+     - 13.3
+     - 9
+     - 0
+     - 23,931
 
 The records are ``runs/layout_first_route.rst`` for the first two rows and
 ``runs/signoff_first.rst`` for the third, all at K = 6. The last row is the
@@ -324,6 +332,9 @@ and signed off all three configurations under the release bars. The row
 west column 8.5 um wider, so that a strap pair feeds the strip beside bank
 0 from each side, and three rounds of spreading: every region holds at most
 62.3%, the static drop is 1.88%, and 8 edges of overflow stay open. The
+row ``release_2_0_wide`` (``runs/release_2_0_wide.rst``) is the release run
+of a clean clone with that layout, which rebuilt release 1.0 exactly and
+signed off all three configurations under the release bars. The
 attempts G1 to G7 (``runs/grade_via_gaps.rst``) took the via stacks out of
 the strap columns where that overflow lies and took the overflow at global
 routing to 1 to 3 edges, none to 0; they are not in the table, since none
