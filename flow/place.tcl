@@ -46,6 +46,27 @@ foreach inst [$block getInsts] {
 }
 puts "east fence: $fenced cells"
 
+# Where the settings ask for it, global placement holds the registers of the
+# table word, which drive the write data of every gain-table SRAM across the
+# whole channel, inside a box of the channel, so that their wires cross it
+# away from the densest band.
+set word_groups {}
+if {$table_word_box ne ""} {
+    set word_fence [odb::dbRegion_create $block table_word]
+    lassign [lmap value $table_word_box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    odb::dbBox_create $word_fence $x0 $y0 $x1 $y1
+    set word_group [odb::dbGroup_create $word_fence table_word]
+    set held 0
+    foreach inst [$block getInsts] {
+        if {[regexp $table_word_cells [$inst getName]]} {
+            $word_group addInst $inst
+            incr held
+        }
+    }
+    lappend word_groups $word_group $word_fence
+    puts "table word fence: $held cells in $table_word_box um"
+}
+
 # Where the settings ask for it, the channel keeps its cells sparser beside
 # the read-data pins of each lag, where the read buses of both banks enter it
 # at the same height. Like the fence, the bands hold at global placement only.
@@ -90,6 +111,11 @@ foreach band $bands { odb::dbBlockage_destroy $band }
 foreach inst [$fence_group getInsts] { $fence_group removeInst $inst }
 odb::dbGroup_destroy $fence_group
 odb::dbRegion_destroy $fence
+foreach {group region} $word_groups {
+    foreach inst [$group getInsts] { $group removeInst $inst }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
 
 # ----------------------------------------------------------------------------
 # Port buffers

@@ -97,6 +97,10 @@ set lower_channel_density 0
 set read_band_height   14.0
 set read_band_lags     {0 1 2}
 set port_buffer        BUFx4_ASAP7_75t_R
+# Cells of the table word that global placement holds in a box (x0 y0 x1 y1
+# in um); an empty box leaves them free.
+set table_word_cells   {^(u_core_ctrl\.table_wdata|u_regs\.g_table_word)}
+set table_word_box     {}
 
 # Rounds of spreading at overflowing gcell edges after repair at global
 # routing, the distance from an edge within which a cell is padded, the
