@@ -1,10 +1,10 @@
 .. ============================================================================
-.. grade_via_gaps.rst : via gaps at the strap columns of the grade
+.. grade_via_gaps.rst : via gaps and a table word fence in the grade
 .. ============================================================================
 
-==========================================
-Attempts G1 to G7: via gaps (not adopted)
-==========================================
+==================================================================
+Attempts G1 to G10: via gaps and a table word fence (not adopted)
+==================================================================
 
 1. Cause
 ========
@@ -100,12 +100,39 @@ loaded from it, drives the write data of all six gain-table SRAMs on both
 sides of the channel. Horizontal demand across the channel at that height
 therefore stays near capacity wherever the strap columns stand. Spreading
 those registers along the height of the SRAMs' pin edges would take that
-demand out of one band; it was not tried.
+demand out of one band; section 4 tries it.
 
-4. Not done
+4. Table word fence (G8 to G10)
+===============================
+
+Global placement gained the setting ``table_word_box``: a box of the
+channel inside which it holds the registers of the table word (core
+control's ``table_wdata`` and the APB staging word, 520 flops), dropped
+before repair like the east fence. It is off by default. Each attempt was
+built as above from the synthesized netlist of ``grade_west_wide``, without
+via gaps.
+
+=====  ==========================  ======  ========  ===========  ===========
+Try    Box (x, y in um)            Rounds  Growth    Overflow     Setup, grt
+=====  ==========================  ======  ========  ===========  ===========
+G8     96 to 154, 85 to 170        3       0         2 edges      +8.1 ps
+G9     96 to 154, 70 to 130        3       0         12 edges     -3.9 ps
+G10    as G8                       5       2         3 edges      -44.7 ps
+=====  ==========================  ======  ========  ===========  ===========
+
+In G8 the registers spread over y 85 to 157 um and no edge is left in the
+band between y 50 and 70 um, which confirms that band's cause. Its two
+edges lie at (131.7, 73.0) um on a strap column and at (149.3, 22.8) um in
+the south region. In G9 the registers pile up at the fence's lower edge and
+the overflow follows them (11 edges at y 69 to 75 um). More rounds with
+growing padding (G10) padded the same cluster harder, left 3 edges and
+cost 53 ps of setup at global routing, so growth is not a fix.
+
+5. Not done
 ===========
 
-No attempt was signed off, and G2 alone had its static drop read. The gap
-boxes are set by hand from the overflow of ``grade_west_wide``, so they
-would not follow a later move of the strap grid or the channel. ``grade_west_wide`` stays the grade's layout, and
-``grade_grt_overflow`` stays open with its 8 edges.
+No attempt was signed off, and G2 alone had its static drop read. G8 was
+not taken past global routing. The gap boxes and the fence box are set by
+hand from the overflow of ``grade_west_wide``, so they would not follow a
+later move of the strap grid or the channel. ``grade_west_wide`` stays the
+grade's layout, and ``grade_grt_overflow`` stays open with its 8 edges.
