@@ -335,7 +335,7 @@ west column 8.5 um wider, so that a strap pair feeds the strip beside bank
 row ``release_2_0_wide`` (``runs/release_2_0_wide.rst``) is the release run
 of a clean clone with that layout, which rebuilt release 1.0 exactly and
 signed off all three configurations under the release bars. The
-attempts G1 to G10 (``runs/grade_via_gaps.rst``) took the via stacks out
+attempts G1 to G12 (``runs/grade_via_gaps.rst``) took the via stacks out
 of the strap columns where that overflow lies, or held the table word
 registers higher in the channel, and took the overflow at global routing
 to 1 to 12 edges, none to 0; they are not in the table, since none was

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ==================================================================
-Attempts G1 to G10: via gaps and a table word fence (not adopted)
+Attempts G1 to G12: via gaps and a table word fence (not adopted)
 ==================================================================
 
 1. Cause
@@ -102,7 +102,7 @@ therefore stays near capacity wherever the strap columns stand. Spreading
 those registers along the height of the SRAMs' pin edges would take that
 demand out of one band; section 4 tries it.
 
-4. Table word fence (G8 to G10)
+4. Table word fence (G8 to G12)
 ===============================
 
 Global placement gained the setting ``table_word_box``: a box of the
@@ -118,6 +118,8 @@ Try    Box (x, y in um)            Rounds  Growth    Overflow     Setup, grt
 G8     96 to 154, 85 to 170        3       0         2 edges      +8.1 ps
 G9     96 to 154, 70 to 130        3       0         12 edges     -3.9 ps
 G10    as G8                       5       2         3 edges      -44.7 ps
+G11    as G8                       6       0         1 edge       -6.6 ps
+G12    as G8, via gap at 132.1     6       0         5 edges      -9.1 ps
 =====  ==========================  ======  ========  ===========  ===========
 
 In G8 the registers spread over y 85 to 157 um and no edge is left in the
@@ -126,7 +128,11 @@ edges lie at (131.7, 73.0) um on a strap column and at (149.3, 22.8) um in
 the south region. In G9 the registers pile up at the fence's lower edge and
 the overflow follows them (11 edges at y 69 to 75 um). More rounds with
 growing padding (G10) padded the same cluster harder, left 3 edges and
-cost 53 ps of setup at global routing, so growth is not a fix.
+cost 53 ps of setup at global routing, so growth is not a fix. Three more
+rounds without growth (G11) took G8 from 2 edges to 1 and its setup at
+global routing to -6.6 ps, and a via gap from y 66 to 80 um on the strap
+pair at x 132.1 um, where G8's edge lay (G12), moved placement again and
+left 5 edges.
 
 5. Not done
 ===========
