@@ -237,6 +237,13 @@ Threshold mix                      SLVT 14.6%, LVT 21.8%, RVT 63.6%
 The SRAM power is the figure that section 4 adds for each macro, with what
 their views give, so the power and the drop are estimates.
 
+Release 1.0 is signed off by the rule of the Emory-DPD Specification,
+section 15.4, with the whole run ``grt_pass`` and the release run
+``release_1_0``. Its global route ends with 2 gcell edges over the adjusted
+capacity, an open flow item in ``signoff/pending`` (``grt_overflow``) that
+detailed routing clears with 0 violations. It changes no view that the chip
+reads.
+
 9.2 Leakage Recovery
 --------------------
 
@@ -330,6 +337,13 @@ Software that backs off the gain tables reads CLIP_COUNT, which holds at
 0xFFFF, and clears it by writing 0x800 to STATUS_CLEAR. A write of 0xBC0
 clears it together with the four FIFO flags.
 
+Release 1.1 is signed off at 709 ps by the same rule, with the whole run
+``eco_clip_count`` and the release run ``release_1_1``, and is the
+signed-off release at that clock. The ECO's global route ends with 144
+gcell edges over the adjusted capacity, an open flow item in
+``signoff/pending`` (``eco_grt_overflow``) that detailed routing clears with
+0 violations. It changes no view that the chip reads.
+
 12 Release 2.0
 ==============
 
@@ -366,7 +380,9 @@ Threshold mix              SLVT 18.6%, LVT 22.7%, RVT 58.7% of 82,917 cells afte
                            43.9%, 18.3% and 37.8% before; standard-cell leakage at TT 0.163 mW
 =========================  ==========================================================================
 
-The block is not signed off at this grade. One target of the layout stays
-open, as ``signoff/pending`` lists: 8 gcell edges of global-route overflow
-in the tap channel, which detailed routing clears with 0 violations. It
-changes no view that the chip reads.
+Release 2.0 is signed off at 678 ps by the same rule, with the whole run
+``grade_west_wide`` and the release run ``release_2_0_wide``. Its global
+route ends with 8 gcell edges over the adjusted capacity in the tap channel,
+an open flow item in ``signoff/pending`` (``grade_grt_overflow``) that
+detailed routing clears with 0 violations. It changes no view that the chip
+reads.
