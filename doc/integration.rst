@@ -13,14 +13,14 @@ and the design in the Emory-DPD Specification. The outline was fixed at RTL
 freeze and is given below in the block's own frame, with the origin at the
 lower left corner of the die and x to the east.
 
-=======================  ==============================================
+=======================  ============================================================
 Item                     Value (um)
-=======================  ==============================================
+=======================  ============================================================
 Die                      212.868 x 177.390, from (0, 0) to (212.868, 177.390)
 Core                     208.548 x 173.070, from (2.160, 2.160) to (210.708, 175.230)
 Keep-out                 (182.868, 0) to (212.868, 30.000)
 Placement grid           site 0.054 x 0.270, rows from (2.160, 2.160)
-=======================  ==============================================
+=======================  ============================================================
 
 The block may be placed in any of the eight orientations, as long as its M9
 supply pins then meet the chip's grid as section 4 describes.
@@ -62,13 +62,13 @@ the core. Each strap is 1.6 um wide, and each rail has one strap every
 21.6 um. The chip's grid feeds the block where its own straps or bumps
 contact these, and must contact every strap of both rails.
 
-======  ======  ============================  =====================================
+======  ======  ============================  ======================================
 Rail    Straps  x of the west edges (um)      y (um)
-======  ======  ============================  =====================================
+======  ======  ============================  ======================================
 VSS     10      5.36 + 21.6 k, k = 0 to 9     2.151 to 175.239; the last from 31.000
 VDD     10      8.56 + 21.6 k, k = 0 to 9     2.151 to 175.239; the last two from
                                               30.160 and 31.000
-======  ======  ============================  =====================================
+======  ======  ============================  ======================================
 
 The straps that cross the keep-out's columns stop above it. Below the M9
 straps the block has its own mesh on M8, sparse M7 straps, M5 and M6 straps
@@ -314,9 +314,9 @@ reads through a core reset (design review E-4). Its views stand in
 ``views_1_1/``, built by ``make eco-views`` from the ECO database. The
 changes for the chip are listed below.
 
-=========================  ==========================================================================
+=========================  ===========================================================================
 Item                       Release 1.1 against release 1.0
-=========================  ==========================================================================
+=========================  ===========================================================================
 Registers                  CLIP_COUNT at 0x12C, STATUS_CLEAR bit 11; 0x130 to 0x1FC unmapped
 Pins, pin order, layers    unchanged; ``views_1_1/dpd.lef`` equals ``views/dpd.lef`` but for its first
                            line
@@ -331,7 +331,7 @@ Scan                       the 20 new flops lengthen chains 10 (clk, 17 flops, t
                            (clk, 1 each, to 336) and 31 (pclk, 1, to 251); every chain stays within
                            600 flops, and the test program's chain table must take the new lengths
 Power and leakage          403 more standard cells (83,589), an increase of 0.5%
-=========================  ==========================================================================
+=========================  ===========================================================================
 
 Software that backs off the gain tables reads CLIP_COUNT, which holds at
 0xFFFF, and clears it by writing 0x800 to STATUS_CLEAR. A write of 0xBC0
@@ -354,9 +354,9 @@ database in ``build/dpd_1475``. The changes for the chip against release
 1.1 are listed below, with the figures of the whole sign-off run
 ``grade_west_wide``.
 
-=========================  ==========================================================================
+=========================  ===========================================================================
 Item                       Release 2.0 against release 1.1
-=========================  ==========================================================================
+=========================  ===========================================================================
 Registers and behaviour    unchanged, cycle for cycle
 Pins, pin order, layers    unchanged; ``views_2_0/dpd.lef`` equals ``views/dpd.lef`` but for its first
                            line, so the abstract's pins and obstructions are release 1.0's
@@ -378,7 +378,7 @@ Power and drop             121.7 mW with the full-rate workload at TT, 93.8 mW o
                            VSS, an estimate, since the SRAM views carry no power data
 Threshold mix              SLVT 18.6%, LVT 22.7%, RVT 58.7% of 82,917 cells after recovery, against
                            43.9%, 18.3% and 37.8% before; standard-cell leakage at TT 0.163 mW
-=========================  ==========================================================================
+=========================  ===========================================================================
 
 Release 2.0 is signed off at 678 ps by the same rule, with the whole run
 ``grade_west_wide`` and the release run ``release_2_0_wide``. Its global

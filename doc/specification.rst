@@ -939,10 +939,10 @@ figure of the flow, since detailed routing starts only from a nearly clean
 global route, and the routing is signed off by the router's count of 0
 violations and by the sign-off command's routing, DRC and LVS checks. The
 route check reports the overflow at the end of global routing
-(``scripts/check_overflow.py``), and ``runs/README.rst`` gives it for every
-layout run. Where it is not zero, ``signoff/pending`` keeps a row for it
-under the level's key, with the figure in gcell edges and its cause, as an
-open flow item.
+(``scripts/check_overflow.py``), and the table of layout runs in ``runs/``
+gives it for every run. Where it is not zero, ``signoff/pending`` keeps a
+row for it under the level's key, with the figure in gcell edges and its
+cause, as an open flow item.
 
 The overflow check reports an overflow up to the figure of that row as open
 and a larger one as failed. ``make grt-check`` and ``make grade-grt-check``
@@ -1182,9 +1182,9 @@ The grade runs release 1.0's stages into its own folder with the settings of
 ``flow/settings_1475.tcl`` on top of the release's. The differences are
 listed below, each with the reason that the grade's runs gave for it.
 
-=================  ==========================================================================
+=================  =============================================================================
 Item               Grade
-=================  ==========================================================================
+=================  =============================================================================
 Pins               Placed from ``grade/pins.def``, the die and the 284 signal pins of release
                    1.0's final DEF as ``make grade-pins`` extracts them, not from the regions.
                    Every whole run extracts them again and compares.
@@ -1208,7 +1208,7 @@ Spreading          After repair, global routing pads the cells within 1.5 um of 
                    to three rounds.
 Tree buffers       The ECO sizes a tree buffer whose output slew is over 50 ps at SS up to three
                    times, where release 1.0 does it once.
-=================  ==========================================================================
+=================  =============================================================================
 
 With the wider strap pitch and the wider west column the grade's static
 drop is 1.88% at the full-rate workload, within the 2.5% of section 14.4,
