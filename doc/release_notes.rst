@@ -1,0 +1,359 @@
+=======================
+Emory-DPD Release Notes
+=======================
+
+1 Releases
+==========
+
+Emory-DPD is hardened as one flat level, ``dpd``, on ASAP7. Three releases
+of it are signed off by the rule of the Emory-DPD Specification, section
+15.4, and are listed below.
+
+=======  ======  ========================================  ==========================  ====================  ===============
+Release  Clock   Content                                   Sign-off configuration      Build folder          Views
+=======  ======  ========================================  ==========================  ====================  ===============
+1.0      709 ps  the block at K = 4                        ``signoff/dpd.toml``        ``build/dpd``         ``views/``
+1.1      709 ps  CLIP_COUNT, an ECO on release 1.0         ``signoff/dpd_eco.toml``    ``build/dpd_eco``     ``views_1_1/``
+2.0      678 ps  release 1.1 at a second speed grade       ``signoff/dpd_1475.toml``   ``build/dpd_1475``    ``views_2_0/``
+=======  ======  ========================================  ==========================  ====================  ===============
+
+The global-route overflow of each release is a figure of the flow and not a
+target. Each stays in ``signoff/pending`` as an open flow item, as listed
+below, and detailed routing ends with 0 violations in every release.
+
+=======  ======================  ===================================  ============================
+Release  Row                     Overflow at the end of global route  Run
+=======  ======================  ===================================  ============================
+1.0      ``grt_overflow``        2 gcell edges by 1 track each        ``grt_fence``, ``grt_pass``
+1.1      ``eco_grt_overflow``    144 gcell edges by 175 tracks        ``eco_clip_count``
+2.0      ``grade_grt_overflow``  8 gcell edges by 9 tracks            ``grade_west_wide``
+=======  ======================  ===================================  ============================
+
+2 Release 1.0
+=============
+
+2.1 Build and Sign-off
+----------------------
+
+Release 1.0 is the commit titled "Run the release target with --release
+alone: the sign-off command compares a release with the record and will not
+write it in the same run", which a clone finds by its title in ``git log``.
+The commit titled "Record the release run release_1_0: ..." records it and
+has the same build inputs. The RTL is frozen at the commit titled "Freeze
+the RTL at K = 4 and fix the outline", with a die of 212.868 x 177.390 um
+and a core of 208.548 x 173.070 um.
+
+A clean clone of the release commit, built by ``make release`` alone, gave
+SIGNOFF PASS (30 checks passed, 4 not applicable) under the release bars,
+and every project check passed, in 50 minutes at 8 threads (run
+``release_1_0``, ``runs/release_1_0.rst``). The release is signed off.
+
+Signed off are the function (bench, gate-level runs, equivalence, coverage
+and mutants), timing in both modes at SS, TT and FF, port skew and clock
+slew, the structure and crossings, the electrical rules, placement, routing,
+DRC on the sign-off command's windows, LVS, power and static IR drop, the
+outline goal and the committed views.
+
+2.2 Targets
+-----------
+
+The table below compares the specification's targets with the measured
+figures of release 1.0. Figures marked (1) come from the whole sign-off run
+``grt_pass`` (``runs/grt_fence.rst``, section 5), made on the tree of the
+commit titled "Add the congestion picture script and the pictures of the
+global routes before and after the east fence", whose record the release
+run compared within its bounds, and (2) from the project's own checks of
+``make signoff`` on the same layout. Figures marked (3) come from the
+testbench in that run, and (4) from the testbench in the whole sign-off run
+``full_rate_bench`` (``runs/full_rate_bench.rst``), which gave the same
+figures as (1).
+
+=============================  ===========================  =============================================
+Target                         Specification                Measured
+=============================  ===========================  =============================================
+Core clock, setup at SS        709 ps, 0 ps slack           +9.8 ps in func, +239.5 ps in shift (1)
+Hold at SS, TT and FF          0 ps slack                   +13.5 ps worst, at FF (1)
+Placed setup, ideal clocks     at least -35 ps              +18.8 ps, TNS 0 (2)
+Throughput at the DAC port     at least 1,228.8 MS/s        1,253.6 MS/s, workload run (3)
+Full-rate workload             one sample a ``clk`` cycle   1,410.4 MS/s, ``fullrate`` run (4)
+Latency, composite to DAC      at most 14 cycles            12 cycles (3)
+Bit-exact to the model         every output                 all twelve runs pass (3)
+Placed cells                   about 84,000                 83,186 (1)
+Outline                        1.2:1, 63%, frozen           212.868 x 177.390 um, 63.01% (1), (2)
+Scan chains                    32, at most 600 flops        32 chains, 238 to 341 flops, shift passes (2)
+Port skew at port registers    at most 35.45 ps             27.1 ps at SS (1)
+Clock slew at the pins, TT     at most 60 ps                31.7 ps (1)
+Static IR drop per rail        at most 2.5%                 1.69% VDD, 1.69% VSS (1)
+SLVT after recovery            at most 28%                  14.6% (2)
+RVT after recovery             at least 35%                 63.6% (2)
+Signal layers                  M2 to M7                     M2 to M7 (1)
+Router and deck DRC            none                         0 (1)
+LVS                            clean                        0 opens of 92,922 nets, 0 shorts (1)
+Power, workload at TT          none given                   117.6 mW (1)
+Sign-off verdict               SIGNOFF PASS                 SIGNOFF PASS, runs ``grt_pass`` and
+                                                            ``release_1_0`` (1)
+=============================  ===========================  =============================================
+
+2.3 Flow Items
+--------------
+
+Global routing ends with 2 gcell edges over the adjusted capacity by one
+track each, which the route check of ``make signoff`` reports on the layout
+of ``grt_pass`` and detailed routing clears with 0 violations. The overflow
+is the open flow item ``grt_overflow`` of ``signoff/pending``, and its cause
+and attempts are in ``runs/grt_fence.rst``, section 3. The sign-off
+command's release bars do not judge it.
+
+The items below were closed since the previous layout.
+
+- The global route overflow over bank 1 and at the corner by the keep-out,
+  278 tracks in run ``placed_bound`` and 2 in ``grt_pass``, by a fence that
+  keeps the tap and IM3 datapaths west of bank 1 at global placement and by
+  route adjustments on M5 to M7 that count the straps' tracks.
+- The frozen outline as a goal of the limits.
+- The port skew that the new placement broke, by sizing slow tree buffers
+  in the ECO.
+- The abstract's obstruction over the keep-out.
+- The Vt bounds in CI.
+- The testbench gap on rounding ties near full scale and across an apply.
+
+The weaknesses of the testbench that remain are listed in
+``tb/README.rst``, section 6.
+
+The floorplan check of release 1.0 holds no rule on region density. By the
+grade's floorplan check, release 1.0's final DEF holds the capture region at
+70.0% after growth, west 63.1%, channel 63.8% and south 63.8%
+(``runs/grade_layout.rst``, section 7).
+
+2.4 Views
+---------
+
+The views that chip integration reads are committed in ``views/`` (the
+abstract, Liberty models at SS, TT and FF, the SDC of each mode and the Vt
+mix), each generated by ``make views`` and proved equal to a rebuild in
+every whole run. The GDS, netlist and SPEF are built by ``make views`` into
+``build/dpd/views/``. The Emory-DPD Integration Notes describe them all.
+
+3 Release 1.1
+=============
+
+3.1 Change
+----------
+
+Release 1.1 adds CLIP_COUNT (0x12C), a count of the DAC output samples that
+the saturation limited, cleared by STATUS_CLEAR bit 11 (Emory-DPD Interface,
+section 8), and keeps the core's response word through a core reset, which
+release 1.0 cleared too early (design review E-4). It is made as an ECO on
+the release 1.0 routed database. The RTL, model and bench changes stand as
+patches in ``eco/`` that ``make eco-src`` applies to a copy, the netlist
+patch comes from synthesis of the patched RTL, and the layout steps in
+``eco/`` place, stitch, route and repair only what changed, with every
+release cell in place (Emory-DPD Specification, section 17). Its views are
+in ``views_1_1/``. The abstract equals release 1.0's, and the SDCs and
+timing models differ only as the Emory-DPD Integration Notes, section 11,
+say.
+
+3.2 Build and Sign-off
+----------------------
+
+Release 1.1 is the commit titled "Record the ECO sign-off (SIGNOFF PASS
+dpd_eco, 31 passed) in runs/signoff.csv and runs/eco_clip_count.rst; ...".
+Its sign-off run ``eco_clip_count`` (``runs/eco_clip_count.rst``) gave
+SIGNOFF PASS for ``signoff/dpd_eco.toml``, 31 checks passed, with the
+``[frozen]`` check against the release 1.0 database and the ECO's goals
+met. A clean clone of that commit, built by ``make release`` alone, rebuilt
+release 1.0 byte for byte and gave SIGNOFF PASS for both releases under the
+release bars, with every project check passing or listed, in 106 minutes at
+8 threads (run ``release_1_1``, ``runs/release_1_1.rst``). Release 1.1 is
+signed off, and it is the signed-off release at 709 ps.
+
+The project's own equivalence check of the ECO netlist gave no answer at
+the release and passed there only as listed (``eco_equivalence``). It now
+proves the netlist in two steps (run ``full_rate_bench``), and the release
+runs ``release_2_0`` and ``release_2_0_wide`` rebuilt release 1.1 with it
+proved.
+
+3.3 Targets
+-----------
+
+The table below gives the targets of release 1.1 from the run
+``eco_clip_count``, made on the tree of the commit titled "Integration
+notes gain a release 1.1 section ...", with the equivalence and the
+full-rate workload from the run ``full_rate_bench``.
+
+=============================  ===========================  ======================================
+Target                         Specification                Release 1.1
+=============================  ===========================  ======================================
+Core clock, setup at SS        709 ps, 0 ps slack           +9.8 ps in func, +222.7 ps in shift
+Hold at SS, TT and FF          0 ps slack                   +13.7 ps worst, at FF
+Port skew at port registers    at most 35.45 ps             28.3 ps at SS
+Static IR drop per rail        at most 2.5%                 1.69% VDD, 1.69% VSS
+SLVT, new cells counted        at most 28%                  14.8%
+RVT, new cells counted         at least 35%                 63.4%
+Die                            unchanged                    212.868 x 177.390 um, 37,761 um2
+Pins, pin order, placement     unchanged (``[frozen]``)     unchanged, 0 release cells moved
+Cells added                    at most 537 (goal)           511 (380 of the patch, 131 of repair)
+Nets rerouted                  at most 2,100 (goal)         1,997
+Scan chains                    at most 600 flops            32 chains, at most 351, shift passes
+Router and deck DRC, LVS       clean                        0, clean
+Equivalence                    proved                       proved in two steps, and sign-off
+                                                            ``equiv`` and ``rtl`` pass
+Full-rate workload             one sample a ``clk`` cycle   1,410.4 MS/s, ``fullrate`` run
+Sign-off verdict               SIGNOFF PASS                 SIGNOFF PASS, run ``eco_clip_count``
+=============================  ===========================  ======================================
+
+3.4 Flow Items
+--------------
+
+The ECO's global route ends with 144 gcell edges over the adjusted capacity
+(release 1.0: 2), in the channel where the new core control logic lies, and
+detailed routing clears it with 0 violations (run ``eco_clip_count``). The
+overflow is the open flow item ``eco_grt_overflow`` of ``signoff/pending``.
+
+4 Release 2.0
+=============
+
+4.1 Grade
+---------
+
+Release 2.0 is release 1.1 at a second speed grade, 678 ps (1,474.9 MHz) at
+SS, for the radio's 400 MHz variant, whose DAC port runs at 1,474.56 MS/s.
+It is a drop-in for release 1.1, with the same die, pins, pin order,
+keep-out and supply pins, and the same behaviour at every port and
+register, cycle for cycle (Emory-DPD Specification, section 18). Its RTL is
+release 1.1's, since release 1.1's RTL placed at 678 ps already met setup
+with +15.9 ps (placement of the grade's first runs,
+``runs/grade_layout.rst``, section 2). The layout is rebuilt from synthesis
+at 678 ps into ``build/dpd_1475`` by ``make grade-STAGE`` with the grade's
+constraints (``constraints/dpd_1475_*.sdc``) and settings
+(``flow/settings_1475.tcl``), and with the pins of release 1.0's final DEF (``grade/pins.def``). Its views
+are in ``views_2_0/``, and its abstract equals release 1.0's but for its
+header line.
+
+4.2 Layout
+----------
+
+The layout of run ``grade_west_wide`` has the west column 8.5 um wider
+than release 1.0's, so that the capture region, where repair puts the hold
+buffers of the capture memories, holds 60.2% after growth (69.2% in the
+earlier layout ``grade_pass``) and a strap pair feeds the strip beside bank
+0 from each side. Three rounds of spreading at the overflowing gcell edges
+after repair took the overflow from 15 edges in ``grade_pass`` to 8. The
+picture below shows that layout.
+
+.. image:: images/dpd_1475_layout.png
+   :width: 360
+   :alt: routed layout of the 1,475 MHz grade
+
+4.3 Build and Sign-off
+----------------------
+
+Release 2.0 is the commit titled "Record run grade_west_wide: whole sign-off
+run with --record gives SIGNOFF PASS dpd_1475 ...". Its whole sign-off run
+``grade_west_wide`` (``runs/grade_west_wide.rst``, made on the tree of the
+commit titled "Grade layout: west column 8.5 um wider and three rounds of
+spreading ...") gave SIGNOFF PASS for ``signoff/dpd_1475.toml``, and each
+project check that ``make grade-signoff`` runs passed on the same layout.
+
+A clean clone of the release commit, built by ``make release`` alone,
+rebuilt release 1.0 byte for byte and the grade's final DEF equal to that of
+``grade_west_wide``, and gave SIGNOFF PASS under the release bars for all
+three configurations (``dpd``, ``dpd_eco`` and ``dpd_1475``), with every
+project check passing or listed in ``signoff/pending``, in 151 minutes at 8
+threads (run ``release_2_0_wide``, ``runs/release_2_0_wide.rst``). Only the
+global-route overflow of each release passed as listed. Release 2.0 is
+signed off at 678 ps.
+
+The earlier release run ``release_2_0`` (``runs/release_2_0.rst``) built
+the layout of ``grade_pass``, whose floorplan check passed there only with
+the capture region's density (69.2%) listed, so that layout was not signed
+off.
+
+4.4 Targets
+-----------
+
+The table below gives the targets of release 2.0 against the figures of the
+whole sign-off run ``grade_west_wide`` and of ``make grade-signoff`` on the
+same layout. The release run ``release_2_0_wide`` gave the same figures.
+Port skew is bounded in the functional mode.
+
+=============================  ===========================  =======================================
+Target                         Release 2.0                  Measured
+=============================  ===========================  =======================================
+Core clock, setup at SS        678 ps, 0 ps slack           +7.5 ps in func, +251.1 ps in shift
+Hold at SS, TT and FF          0 ps slack                   +13.3 ps worst, at FF
+Port skew at port registers    at most 33.9 ps              11.1 ps at SS (30.5 ps in shift)
+Static IR drop per rail        at most 2.5%                 1.88% VDD, 1.87% VSS
+SLVT after recovery            at most 28%                  18.6%
+RVT after recovery             at least 35%                 58.7%
+Rate at the DAC port           at least 1,474.56 MS/s       1,474.9 MS/s, ``fullrate`` run
+Latency                        10 and 12 cycles             unchanged, bench at 0.678 ns
+Die, pins, pin order           release 1.0's, ``[frozen]``  unchanged
+Placed cells                   about 84,000                 82,934
+Scan chains                    at most 600 flops            32 chains, 244 to 341, shift passes
+Router and deck DRC, LVS       clean                        0, 0, clean
+Region density after growth    at most 65%                  south 62.3% densest
+Equivalence                    proved                       proved, and sign-off ``equiv`` and
+                                                            ``rtl`` pass
+Power, full-rate at TT         none given                   121.7 mW
+Sign-off verdict               SIGNOFF PASS                 SIGNOFF PASS, runs ``grade_west_wide``
+                                                            and ``release_2_0_wide`` (release bars)
+=============================  ===========================  =======================================
+
+4.5 Flow Items
+--------------
+
+Global routing ends with 8 gcell edges over the adjusted capacity by 9
+tracks, on two M5 strap columns among the APB registers and core control in
+the tap channel, and detailed routing ends with 0 violations (run
+``grade_west_wide``). The overflow is the open flow item
+``grade_grt_overflow`` of ``signoff/pending``. The attempts at it and their
+figures are in ``runs/grade_layout.rst``, ``runs/grade_west.rst``,
+``runs/grade_west_wide.rst`` and ``runs/grade_via_gaps.rst``. Taking the via
+stacks out of those strap columns, or holding the table word registers that
+cause the band's demand higher in the channel, left 1 to 12 edges that move
+with each placement.
+
+5 Test and CI
+=============
+
+5.1 CI
+------
+
+The test command is ``make ci``, which ``.ci/run`` calls. It runs the
+sign-off command's lock, design, bench, mutants and coverage checks of
+release 1.0, the design and bench checks of release 1.1 on the patched RTL
+(``make eco-src``), and the lock, design and bench checks of release 2.0
+(``make grade-src``). It then takes release 1.0 and the 1,475 MHz grade each
+through detailed routing, with the early sign-off on the placed DEF, the
+placed slack, the floorplan check, the route check of the routed database
+in both modes (constraints, slack, supply pins, unrouted nets, router
+violations) and of the global route's overflow, the equivalence check of
+the routed netlist against the RTL, the scan shift through every chain of
+that netlist and the four-state check of the control outputs after reset. A
+failure passes only where ``signoff/pending`` lists it.
+
+To stay within 30 minutes, CI leaves out what follows detailed routing at
+both levels: leakage recovery and its Vt mix check, the repair on extracted
+wires, the route check, floorplan check and equivalence of the final
+database, and the hand-off views. Release 1.0's recovery alone takes 14
+minutes (12.9 minutes in run ``release_1_0``). It also leaves out the ECO
+layout of release 1.1. ``make signoff``
+and ``make release`` run all of it for every release. A run of ``.ci/run``
+on a clean clone of the commit titled "Record run grade_west_wide: ..."
+passed in 15 minutes (881 s) at 8 threads with an empty HOME, while the
+release run ``release_2_0_wide`` of the same commit went on beside it
+(``runs/release_2_0_wide.rst``).
+
+5.2 Testbench
+-------------
+
+The testbench is ``tb/dpd_tb.sv``. ``make -C tb`` runs its twelve runs in
+Verilator, and ``make bench PERIOD=0.678`` runs the benches of both
+releases with ``clk`` at another period. Its run ``fullrate`` is the
+full-rate workload, with both bands every 4 cycles, so a DAC output at every
+edge, and with a capture and a mid-run apply, checked bit-exact and without
+a gap at the DAC port. It gives 1,410.4 MS/s at 0.709 ns and 1,474.9 MS/s
+at 0.678 ns, and every run of both benches passes at both periods (run
+``full_rate_bench``). The bit-exact model is ``model/dpd_model.py``, whose
+generator ``model/gen_cases.py`` writes the cases in ``tests/cases/``.
