@@ -9,25 +9,25 @@ Emory-DPD is hardened as one flat level, ``dpd``, on ASAP7. Three releases
 of it are signed off by the rule of the Emory-DPD Specification, section
 15.4, and are listed below.
 
-=======  ======  ========================================  ==========================  ====================  ===============
-Release  Clock   Content                                   Sign-off configuration      Build folder          Views
-=======  ======  ========================================  ==========================  ====================  ===============
-1.0      709 ps  the block at K = 4                        ``signoff/dpd.toml``        ``build/dpd``         ``views/``
-1.1      709 ps  CLIP_COUNT, an ECO on release 1.0         ``signoff/dpd_eco.toml``    ``build/dpd_eco``     ``views_1_1/``
-2.0      678 ps  release 1.1 at a second speed grade       ``signoff/dpd_1475.toml``   ``build/dpd_1475``    ``views_2_0/``
-=======  ======  ========================================  ==========================  ====================  ===============
+========  ======  ========================================  ==========================  ====================  ===============
+Release   Clock   Content                                   Sign-off configuration      Build folder          Views
+========  ======  ========================================  ==========================  ====================  ===============
+1.0       709 ps  the block at K = 4                        ``signoff/dpd.toml``        ``build/dpd``         ``views/``
+1.1       709 ps  CLIP_COUNT, an ECO on release 1.0         ``signoff/dpd_eco.toml``    ``build/dpd_eco``     ``views_1_1/``
+2.0       678 ps  release 1.1 at a second speed grade       ``signoff/dpd_1475.toml``   ``build/dpd_1475``    ``views_2_0/``
+========  ======  ========================================  ==========================  ====================  ===============
 
 The global-route overflow of each release is a figure of the flow and not a
 target. Each stays in ``signoff/pending`` as an open flow item, as listed
 below, and detailed routing ends with 0 violations in every release.
 
-=======  ======================  ===================================  ============================
-Release  Row                     Overflow at the end of global route  Run
-=======  ======================  ===================================  ============================
-1.0      ``grt_overflow``        2 gcell edges by 1 track each        ``grt_fence``, ``grt_pass``
-1.1      ``eco_grt_overflow``    144 gcell edges by 175 tracks        ``eco_clip_count``
-2.0      ``grade_grt_overflow``  8 gcell edges by 9 tracks            ``grade_west_wide``
-=======  ======================  ===================================  ============================
+========  ======================  ===================================  ============================
+Release   Row                     Overflow at the end of global route  Run
+========  ======================  ===================================  ============================
+1.0       ``grt_overflow``        2 gcell edges by 1 track each        ``grt_fence``, ``grt_pass``
+1.1       ``eco_grt_overflow``    144 gcell edges by 175 tracks        ``eco_clip_count``
+2.0       ``grade_grt_overflow``  8 gcell edges by 9 tracks            ``grade_west_wide``
+========  ======================  ===================================  ============================
 
 2 Release 1.0
 =============

@@ -959,13 +959,13 @@ The releases stand as listed below. The later release runs
 ``release_2_0`` and ``release_2_0_wide`` rebuilt releases 1.0 and 1.1 as
 well, with the same verdicts.
 
-=======  ==========================  ======  ===================  ====================  ======================  =====
-Release  Sign-off configuration      Clock   Whole run            Release run           Open flow item          Edges
-=======  ==========================  ======  ===================  ====================  ======================  =====
-1.0      ``signoff/dpd.toml``        709 ps  ``grt_pass``         ``release_1_0``       ``grt_overflow``        2
-1.1      ``signoff/dpd_eco.toml``    709 ps  ``eco_clip_count``   ``release_1_1``       ``eco_grt_overflow``    144
-2.0      ``signoff/dpd_1475.toml``   678 ps  ``grade_west_wide``  ``release_2_0_wide``  ``grade_grt_overflow``  8
-=======  ==========================  ======  ===================  ====================  ======================  =====
+========  ==========================  ======  ===================  ====================  ======================  =====
+Release   Sign-off configuration      Clock   Whole run            Release run           Open flow item          Edges
+========  ==========================  ======  ===================  ====================  ======================  =====
+1.0       ``signoff/dpd.toml``        709 ps  ``grt_pass``         ``release_1_0``       ``grt_overflow``        2
+1.1       ``signoff/dpd_eco.toml``    709 ps  ``eco_clip_count``   ``release_1_1``       ``eco_grt_overflow``    144
+2.0       ``signoff/dpd_1475.toml``   678 ps  ``grade_west_wide``  ``release_2_0_wide``  ``grade_grt_overflow``  8
+========  ==========================  ======  ===================  ====================  ======================  =====
 
 Each of the three gave SIGNOFF PASS in both runs, and the project's checks
 passed, so all three releases are signed off. Release 1.1 is the signed-off
