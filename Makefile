@@ -247,10 +247,12 @@ define route_checks
 	@python3 scripts/check_overflow.py --pending signoff/pending --key $(PENDING_PREFIX)grt_overflow $(REPORTS)/5_3_grt_overflow.txt > $(REPORTS)/$(1)_checks_grt.txt || true
 	@cat $(REPORTS)/$(1)_checks_func.txt $(REPORTS)/$(1)_checks_shift.txt $(REPORTS)/$(1)_checks_grt.txt
 	@status=0; \
-	for key in $$(grep -h '^FAIL' $(REPORTS)/$(1)_checks_*.txt | awk '{print $$2}' | sort -u); do \
+	for key in $$(grep -h '^FAIL' $(REPORTS)/$(1)_checks_func.txt $(REPORTS)/$(1)_checks_shift.txt | awk '{print $$2}' | sort -u); do \
 	    if grep -Eq "^$(PENDING_PREFIX)$$key[[:space:]]" signoff/pending; then echo "open item $(PENDING_PREFIX)$$key: listed in signoff/pending"; \
 	    else echo "route check: $$key fails and is not listed"; status=1; fi; \
-	done; exit $$status
+	done; \
+	if grep -q '^FAIL' $(REPORTS)/$(1)_checks_grt.txt; then echo "route check: the overflow is above the figure of its signoff/pending row"; status=1; fi; \
+	exit $$status
 endef
 
 route-check: $(FINAL_DEF)
@@ -491,13 +493,15 @@ eco-route-check: $(ECO_DEF)
 	    if [ "$$unmatched" -gt 0 ]; then echo "FAIL sdc_names_$$mode        $$unmatched names match nothing" >> $$report; \
 	    else echo "PASS sdc_names_$$mode        every name matches" >> $$report; fi; \
 	done
-	@python3 scripts/check_overflow.py --pending signoff/pending $(ECO_REPORTS)/7_4_grt_overflow.txt > $(ECO_REPORTS)/6_final_checks_grt.txt || true
+	@python3 scripts/check_overflow.py --pending signoff/pending --key eco_grt_overflow $(ECO_REPORTS)/7_4_grt_overflow.txt > $(ECO_REPORTS)/6_final_checks_grt.txt || true
 	@cat $(ECO_REPORTS)/6_final_checks_func.txt $(ECO_REPORTS)/6_final_checks_shift.txt $(ECO_REPORTS)/6_final_checks_grt.txt
 	@status=0; \
-	for key in $$(grep -h '^FAIL' $(ECO_REPORTS)/6_final_checks_*.txt | awk '{print $$2}' | sort -u); do \
+	for key in $$(grep -h '^FAIL' $(ECO_REPORTS)/6_final_checks_func.txt $(ECO_REPORTS)/6_final_checks_shift.txt | awk '{print $$2}' | sort -u); do \
 	    if grep -Eq "^eco_$$key[[:space:]]" signoff/pending; then echo "open item eco_$$key: listed in signoff/pending"; \
 	    else echo "route check: $$key fails on the ECO database and is not listed"; status=1; fi; \
-	done; exit $$status
+	done; \
+	if grep -q '^FAIL' $(ECO_REPORTS)/6_final_checks_grt.txt; then echo "route check: the overflow is above the figure of its signoff/pending row"; status=1; fi; \
+	exit $$status
 
 eco-check-floorplan: $(ECO_DEF)
 	@echo "floorplan check of $(ECO_DEF)"

@@ -945,15 +945,13 @@ row for it under the level's key, with the figure in gcell edges and its
 cause, as an open flow item.
 
 The overflow check reports an overflow up to the figure of that row as open
-and a larger one as failed. ``make grt-check`` and ``make grade-grt-check``
-end with an error on a failed overflow, and the faults
-``grt_overflow_added`` and ``grade_overflow_added`` of the sign-off
-configurations show this in every whole run. The route checks that ``make
-signoff``, ``make release`` and ``make ci`` run print the failed line but
-pass it while the level's row is listed, and the route check of release 1.1
-compares its overflow with the figure of ``grt_overflow`` instead of its
-own. A larger overflow is therefore seen in the route check's report, but it
-does not fail those targets.
+and a larger one as failed, so an overflow cannot grow unseen. ``make
+grt-check`` and the route check of every level (``make route-check``,
+``make eco-route-check``, ``make grade-route-check`` and the routed checks
+that CI runs) end with an error on a failed overflow, each against the row
+under its own key, and the faults ``grt_overflow_added`` and
+``grade_overflow_added`` of the sign-off configurations show this in every
+whole run.
 
 The releases stand as listed below. The later release runs
 ``release_2_0`` and ``release_2_0_wide`` rebuilt releases 1.0 and 1.1 as
