@@ -46,7 +46,7 @@ endef
 $(eval $(call stage_hash,synth,$(RTL) design.json $(SDC_FLOW) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk flow/config.mk))
 $(eval $(call stage_hash,floorplan,$(BUILD)/1_synth.v $(LAYOUT_TCL) flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl $(PIN_DEF)))
 $(eval $(call stage_hash,pdn,$(BUILD)/2_floorplan.odb $(LAYOUT_TCL) flow/pdn.tcl))
-$(eval $(call stage_hash,place,$(BUILD)/3_pdn.odb $(SDC_FLOW) $(SDC_FUNC) $(LAYOUT_TCL) flow/rc.tcl flow/place.tcl flow/report_regions.tcl))
+$(eval $(call stage_hash,place,$(BUILD)/3_pdn.odb $(SDC_FLOW) $(SDC_FUNC) $(LAYOUT_TCL) flow/rc.tcl flow/place.tcl flow/spares.tcl flow/report_regions.tcl))
 $(eval $(call stage_hash,scan,$(BUILD)/4_place.odb $(SDC_FLOW) $(SDC_FUNC) $(LAYOUT_TCL) flow/rc.tcl flow/scan_stitch.tcl))
 $(eval $(call stage_hash,cts,$(BUILD)/5_1_scan.odb $(SDC_FLOW) $(SDC_FUNC) $(LAYOUT_TCL) $(TIMING_TCL) flow/cts.tcl))
 $(eval $(call stage_hash,grt,$(BUILD)/5_2_cts.odb $(SDC_FLOW) $(SDC_FUNC) $(LAYOUT_TCL) $(TIMING_TCL) flow/report_congestion.tcl flow/grt.tcl))
@@ -56,18 +56,28 @@ $(eval $(call stage_hash,eco,$(BUILD)/5_5_recover.odb $(SDC_FLOW) $(SDC_FUNC) $(
 $(eval $(call stage_hash,gds,$(BUILD)/6_final.def flow/merge_gds.py flow/config.mk))
 
 layout_env = NETLIST=$(BUILD)/1_synth.v SDC_FLOW=$(SDC_FLOW) SDC_FUNC=$(SDC_FUNC) OUT_DIR=$(BUILD) REPORTS=$(REPORTS) \
-             $(if $(FLOW_SETTINGS),FLOW_SETTINGS=$(FLOW_SETTINGS)) $(if $(PIN_DEF),PIN_DEF=$(PIN_DEF))
+             $(if $(FLOW_SETTINGS),FLOW_SETTINGS="$(FLOW_SETTINGS)") $(if $(PIN_DEF),PIN_DEF=$(PIN_DEF))
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 synth: $(BUILD)/1_synth.v
+# A layout of the same RTL and constraints as another build takes that
+# build's netlist (SYNTH_FROM), once their inputs are seen to be equal.
+SYNTH_FROM ?=
 $(BUILD)/1_synth.v: $(BUILD)/.synth.hash
 	@mkdir -p $(LOGS) $(REPORTS)
+ifeq ($(SYNTH_FROM),)
 	@echo "synthesis of $(DESIGN)"
 	@time $(call run_synthesis,$(BUILD)/synth,$(SDC_FLOW),$(RTL)) 2>&1 | tee $(LOGS)/1_synth.log
 	@cp $(BUILD)/synth/$(DESIGN).v $@
 	@python3 scripts/unit_counts.py $@ | tee $(REPORTS)/1_synth_units.txt
+else
+	@cmp -s $(SYNTH_FROM)/.synth.hash $(BUILD)/.synth.hash || { echo "synthesis: $(SYNTH_FROM) has other inputs"; exit 1; }
+	@cp $(SYNTH_FROM)/1_synth.v $@
+	@cp $(SYNTH_FROM)/reports/1_synth_units.txt $(REPORTS)/1_synth_units.txt
+	@echo "synthesis of $(DESIGN): netlist of $(SYNTH_FROM)"
+endif
 
 floorplan: $(BUILD)/2_floorplan.odb
 $(BUILD)/2_floorplan.odb: $(BUILD)/.floorplan.hash
@@ -175,7 +185,7 @@ unless_pending = $(2) || { grep -Eq '^$(PENDING_PREFIX)$(1)[[:space:]]' signoff/
 
 CHECK_DEF ?= $(BUILD)/4_place.def
 check_env  = CHECK_DEF=$(CHECK_DEF) SDC_FUNC=$(SDC_FUNC) SYNTH_UNITS=$(REPORTS)/1_synth_units.txt \
-             $(if $(FLOW_SETTINGS),FLOW_SETTINGS=$(FLOW_SETTINGS)) $(if $(FROZEN_DEF),FROZEN_DEF=$(FROZEN_DEF)) \
+             $(if $(FLOW_SETTINGS),FLOW_SETTINGS="$(FLOW_SETTINGS)") $(if $(FROZEN_DEF),FROZEN_DEF=$(FROZEN_DEF)) \
              PENDING_PREFIX=$(PENDING_PREFIX)
 
 early: $(BUILD)/4_place.odb
@@ -190,8 +200,9 @@ check-floorplan:
 	@$(call unless_pending,check_floorplan,$(check_env) openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log)
 
 # The whole sign-off run on the GDS, then the project's own scripts on the
-# final DEF, then the same for release 1.1, the ECO. Every part runs, and any
-# failure fails the target.
+# final DEF, then the same for release 1.1 (the ECO), release 2.0 (the
+# 1,475 MHz grade) and release 2.1 (the grade with spares). Every part runs,
+# and any failure fails the target.
 FINAL_DEF    = $(BUILD)/6_final.def
 SIGNOFF_JOBS ?= 6
 final_env   = CHECK_DEF=$(FINAL_DEF) SDC_FUNC=$(SDC_FUNC)
@@ -211,6 +222,7 @@ signoff: views
 	$(MAKE) --no-print-directory vt-mix || status=1; \
 	$(MAKE) --no-print-directory eco-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
 	$(MAKE) --no-print-directory grade-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
+	$(MAKE) --no-print-directory spare-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
 	exit $$status
 
 # Release 1.0's final DEF and netlist, rebuilt from its unchanged sources, must
@@ -284,6 +296,21 @@ clock-report: $(FINAL_DEF)
 vt-mix: $(FINAL_DEF)
 	@$(call unless_pending,vt_mix,python3 scripts/vt_mix.py $(FINAL_DEF) --check | tee $(REPORTS)/6_final_vt_mix.txt)
 
+# Picture of the spare clusters and their reach on the final DEF
+CLUSTER_MAP ?= runs/images/spare_clusters.png
+cluster-map: $(FINAL_DEF)
+	@python3 scripts/spare_map.py $(FINAL_DEF) $(CLUSTER_MAP) --settings flow/settings.tcl $(FLOW_SETTINGS) \
+	    --lef $(CELL_LEFS) $(MACRO_LEFS)
+
+# Spare clusters against their plan, on the placed DEF or, as in make
+# check-spares CHECK_DEF=$(FINAL_DEF), on the final one
+# The final DEF must keep the clusters where the placed one has them.
+check-spares:
+	@echo "spare check of $(CHECK_DEF)"
+	@$(call unless_pending,spares,python3 scripts/check_spares.py $(CHECK_DEF) --settings flow/settings.tcl $(FLOW_SETTINGS) \
+	    --lef $(CELL_LEFS) $(MACRO_LEFS) $(if $(filter %6_final.def,$(CHECK_DEF)),--plan $(BUILD)/4_place.def) \
+	    | tee $(REPORTS)/$(basename $(notdir $(CHECK_DEF)))_spares.txt)
+
 equivalence: $(FINAL_DEF)
 	@echo "equivalence of $(BUILD)/6_final.v with the RTL"
 	@$(call unless_pending,equivalence,$(call run_equivalence,$(BUILD)/6_final.v,$(BUILD)/equivalence) 2>&1 | tee $(LOGS)/equivalence.log)
@@ -322,11 +349,12 @@ scan-shift:
 	    { grep -E '^SCAN FAIL' $(SCAN_DIR)/scan_shift.log || tail -5 $(SCAN_DIR)/scan_shift.log; exit 1; }
 
 # CI runs the benches of every release, and the layouts of release 1.0 and
-# of the 1,475 MHz grade through detailed routing, each with its early
-# sign-off, placed slack, floorplan check, route check and equivalence. The
-# leakage recovery, the repair on extracted wires, the views and the checks
-# of the final databases would take CI past 30 minutes, and stay with make
-# signoff (README, section Test).
+# release 2.1 through detailed routing, each with its early sign-off, placed
+# slack, floorplan check, route check and equivalence, and release 2.1's
+# spare check on its placed database. Release 2.0's layout differs from 2.1's
+# by the spares alone and would take CI past 30 minutes, as would the leakage
+# recovery, the repair on extracted wires, the views and the checks of the
+# final databases, so they stay with make signoff (README, section Test).
 ci:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage
 	$(MAKE) eco-src
@@ -341,20 +369,21 @@ ci:
 	$(MAKE) route-equivalence
 	$(MAKE) scan-shift NETLIST=$(BUILD)/5_4_route.v
 	$(MAKE) xcheck
-	$(MAKE) grade-place
-	$(MAKE) grade-early
-	$(MAKE) grade-place-slack
-	$(MAKE) grade-check-floorplan
-	$(MAKE) grade-routed-check
-	$(MAKE) grade-route-equivalence
-	$(MAKE) grade-scan-shift NETLIST=$(GRADE)/5_4_route.v
 	$(MAKE) grade-xcheck
+	$(MAKE) spare-place
+	$(MAKE) spare-early
+	$(MAKE) spare-place-slack
+	$(MAKE) spare-check-floorplan
+	$(MAKE) spare-check-spares
+	$(MAKE) spare-routed-check
+	$(MAKE) spare-route-equivalence
+	$(MAKE) spare-scan-shift NETLIST=$(SPARE)/5_4_route.v
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
-.PHONY: grade-signoff routed-check route-equivalence grade-src grade-pins grade-pins-check bench release-1.0-check eco-except eco-src eco-synth eco-patch eco-layout eco-final eco-gds eco-views eco-views-commit eco-route-check eco-check-floorplan eco-review-layout eco-clock-report eco-vt-mix eco-equivalence eco-scan-shift eco-xcheck eco-signoff xcheck scan-shift synth floorplan pdn place scan cts grt route recover eco route-check grt-check review-layout gds picture signoff clock-report vt-mix early place-slack check-floorplan equivalence ci views views-commit release clean FORCE
+.PHONY: cluster-map check-spares spare-signoff grade-signoff routed-check route-equivalence grade-src grade-pins grade-pins-check bench release-1.0-check eco-except eco-src eco-synth eco-patch eco-layout eco-final eco-gds eco-views eco-views-commit eco-route-check eco-check-floorplan eco-review-layout eco-clock-report eco-vt-mix eco-equivalence eco-scan-shift eco-xcheck eco-signoff xcheck scan-shift synth floorplan pdn place scan cts grt route recover eco route-check grt-check review-layout gds picture signoff clock-report vt-mix early place-slack check-floorplan equivalence ci views views-commit release clean FORCE
 
 # ============================================================================
 # Release 1.1: the clipping counter as an ECO on the release 1.0 database
@@ -647,4 +676,41 @@ grade-signoff: $(GRADE_SRC)/.patched
 	signoff run signoff/dpd_1475.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(GRADE)/logs/signoff.log || status=1; \
 	$(MAKE) --no-print-directory grade-check-floorplan CHECK_DEF=$(GRADE)/6_final.def || status=1; \
 	for check in $(GRADE_CHECKS); do $(MAKE) --no-print-directory grade-$$check || status=1; done; \
+	exit $$status
+
+# ============================================================================
+# Release 2.1: release 2.0 with spare cells in its base layers
+# ============================================================================
+# Release 2.0's RTL, constraints, pins and netlist, laid out again with the
+# spare clusters of flow/settings_2_1.tcl by make spare-STAGE into its own
+# folder, with its own keys in signoff/pending.
+SPARE          = build/dpd_2_1
+SPARE_SETTINGS = flow/settings_1475.tcl flow/settings_2_1.tcl
+
+spare_vars = BUILD=$(SPARE) RTL="$(GRADE_RTL)" SDC_MODES=$(GRADE_SDC) SYNTH_FROM=$(GRADE) \
+             SDC_FUNC=$(GRADE_SDC)_func.sdc SDC_SHIFT=$(GRADE_SDC)_shift.sdc SDC_FLOW=$(GRADE_SDC)_flow.sdc \
+             SIGNOFF="signoff run signoff/dpd_2_1.toml" FLOW_SETTINGS="$(SPARE_SETTINGS)" \
+             PIN_DEF=$(GRADE_PINS) FROZEN_DEF=$(GRADE_PINS) PENDING_PREFIX=spare_ \
+             XCHECK_SRC=$(CURDIR)/$(GRADE_SRC) IMAGE=doc/images/dpd_2_1_layout.png VIEW_FOLDER=views_2_1 \
+             VIEW_HEADER="generated by make spare-views from the routed release 2.1, do not edit"
+
+# make spare-place, spare-route, spare-views and so on
+spare-%: $(GRADE_SRC)/.patched
+	@$(MAKE) --no-print-directory grade-synth
+	@$(MAKE) --no-print-directory $* $(spare_vars)
+
+SPARE_CHECKS = route-check review-layout equivalence scan-shift xcheck clock-report vt-mix
+
+# Release 2.1's sign-off: its pins against release 1.0's final DEF, the
+# sign-off command on its configuration, then the project's checks on its
+# final database, the spare check among them. Any failure fails the target.
+spare-signoff: $(GRADE_SRC)/.patched
+	@echo "sign-off of release 2.1 on $(SPARE)/6_final.gds"
+	@status=0; \
+	$(MAKE) --no-print-directory spare-views || status=1; \
+	$(MAKE) --no-print-directory grade-pins-check || status=1; \
+	signoff run signoff/dpd_2_1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SPARE)/logs/signoff.log || status=1; \
+	$(MAKE) --no-print-directory spare-check-floorplan CHECK_DEF=$(SPARE)/6_final.def || status=1; \
+	$(MAKE) --no-print-directory spare-check-spares CHECK_DEF=$(SPARE)/6_final.def || status=1; \
+	for check in $(SPARE_CHECKS); do $(MAKE) --no-print-directory spare-$$check || status=1; done; \
 	exit $$status

@@ -165,6 +165,11 @@ puts "port buffers: $port_count"
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Spare clusters go in on legal places, and the legalization after setup
+# repair moves the cells under them aside.
+if {$spare_pitch > 0} { source flow/spares.tcl }
+
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement

@@ -53,6 +53,9 @@ set stage_one {}
 set stage_two {}
 foreach inst [$block getInsts] {
     if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
+    # Spare flops wait on their tie cells and join a chain only when a
+    # change puts them to use.
+    if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]} continue
     set clock [clock_root [[$inst findITerm CLK] getNet]]
     if {$clock ni $domains} { error "flop [$inst getName] is clocked from '$clock'" }
     set name [$inst getName]

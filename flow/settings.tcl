@@ -111,6 +111,15 @@ set spread_window      1.5
 set spread_sites       2
 set spread_growth      0
 
+# Spare clusters: the pitch of their staggered grid in um (0 leaves them
+# out), the distance in um within which every logic cell must have a
+# cluster, the cells of one cluster as kind, master and count, and its ties.
+set spare_pitch        0
+set spare_reach        0
+set spare_mix          {}
+set spare_tie_high     TIEHIx1_ASAP7_75t_R
+set spare_tie_low      TIELOx1_ASAP7_75t_R
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -143,7 +152,8 @@ set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75
 # ----------------------------------------------------------------------------
 # Speed grade
 # ----------------------------------------------------------------------------
-# A speed grade's own file may change any setting above for its stages.
-if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
-    source $::env(FLOW_SETTINGS)
+# A speed grade's own files may change any setting above for its stages,
+# each file in turn.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    foreach file $::env(FLOW_SETTINGS) { source $file }
 }
