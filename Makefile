@@ -74,6 +74,7 @@ ifeq ($(SYNTH_FROM),)
 	@python3 scripts/unit_counts.py $@ | tee $(REPORTS)/1_synth_units.txt
 else
 	@cmp -s $(SYNTH_FROM)/.synth.hash $(BUILD)/.synth.hash || { echo "synthesis: $(SYNTH_FROM) has other inputs"; exit 1; }
+	@rm -rf $(BUILD)/synth && cp -r $(SYNTH_FROM)/synth $(BUILD)/synth
 	@cp $(SYNTH_FROM)/1_synth.v $@
 	@cp $(SYNTH_FROM)/reports/1_synth_units.txt $(REPORTS)/1_synth_units.txt
 	@echo "synthesis of $(DESIGN): netlist of $(SYNTH_FROM)"

@@ -40,6 +40,12 @@ foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMast
 remove_fillers
 global_route -start_incremental
 
+# Where the settings ask for it, drivers over the slew, capacitance and
+# fanout limits are repaired first, by sizing and buffering.
+if {$eco_repair_design} {
+    repair_design
+}
+
 # A few tree buffers drive long wires and leave their branch a slow slew. In
 # the run grt_fence one BUFx8 drove 62 fF at 113 ps, which put a band B port
 # register 42 ps after the mean arrival, beyond the port skew bound of

@@ -142,6 +142,7 @@ set setup_margin       15
 set hold_margin        15
 set eco_setup_margin   3
 set eco_hold_margin    4
+set eco_repair_design  0
 set hold_delay_cells   {}
 
 # ----------------------------------------------------------------------------

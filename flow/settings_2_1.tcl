@@ -24,3 +24,12 @@ set spare_mix {
     buffer     BUFx4f_ASAP7_75t_R    1
     delay      HB1xp67_ASAP7_75t_R   1
 }
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Leakage recovery left one RVT BUFx3 driving 63 fF of table write data to
+# three SRAMs across the channel at 343 ps of slew at SS, over the 320 ps
+# limit (run spare_grid). The ECO repairs slew, capacitance and fanout ahead
+# of setup and hold.
+set eco_repair_design  1

@@ -50,6 +50,20 @@ proc held_endpoint {name} {
     return [expr {[string is double -strict $slack] && abs($slack) < 1e6}]
 }
 
+# A spare flop's clock pin waits on its cluster's low tie until a change
+# connects it to the tree, so it is counted apart, by name, dont_touch and
+# tie (specification, section 19.1).
+proc spare_clock {name} {
+    set block [ord::get_db_block]
+    if {![regexp {^(spare_[0-9]+_flop_[0-9]+)/CLK$} $name -> inst_name]} { return 0 }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || ![$inst isDoNotTouch]} { return 0 }
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^TIELO} [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
 set warnings 0
 set section ""
 foreach line [split $text \n] {
@@ -58,16 +72,18 @@ foreach line [split $text \n] {
         set section $what
         set counts($what) $count
         set held($what) 0
+        set spares($what) 0
     } elseif {[regexp {^\s+(\S+)$} $line -> name] && $section ne ""} {
         if {[regexp {unconstrained endpoint} $section] && [held_endpoint $name]} { incr held($section) }
+        if {[regexp {unclocked} $section] && [spare_clock $name]} { incr spares($section) }
     } elseif {[string trim $line] ne ""} {
         item "constraints_${mode}" 0 "unread: $line"
         incr warnings
     }
 }
 foreach what [lsort [array names counts]] {
-    set open [expr {$counts($what) - $held($what)}]
-    item "constraints_${mode}" [expr {$open == 0}] "$counts($what) $what, $held($what) unread or bounded"
+    set open [expr {$counts($what) - $held($what) - $spares($what)}]
+    item "constraints_${mode}" [expr {$open == 0}] "$counts($what) $what, $held($what) unread or bounded, $spares($what) spare flops on their ties"
 }
 if {!$warnings} { item "constraints_${mode}" 1 "check_setup clean" }
 
