@@ -1228,3 +1228,126 @@ global route ends with 8 gcell edges over the adjusted capacity on two M5
 strap columns in the tap channel, and detailed routing clears them with 0
 violations. The figure stays in ``signoff/pending`` as the open flow item
 ``grade_grt_overflow``.
+
+19 Release 2.1
+==============
+
+Release 2.1 is release 2.0 with spare cells in its base layers, so that a
+later functional or timing fix can be made by rewiring them in metal and
+vias alone. It keeps release 2.0's RTL (release 1.1's), constraints,
+netlist, die, pins, pin order, keep-out and supply pins, and every target
+of section 18 at 678 ps, and is a drop-in for releases 1.1 and 2.0. The
+spares add no function. Releases 1.0, 1.1 and 2.0 stay as they are.
+
+19.1 Spare Clusters
+-------------------
+
+The spares stand in clusters of 13 cells. Each cluster holds enough to
+build one of the changes below with metal alone.
+
+=============================================  ==================================================
+Change                                         Cells of the cluster
+=============================================  ==================================================
+Register bit with an enable                    ``SDFHx1``, its scan multiplexer as the enable
+Register bit with a synchronous clear          ``SDFHx1`` behind a ``NOR2x1`` and an ``INVx1``
+Any two-input function                         ``NAND2x1`` (2), ``NOR2x1`` (2), ``INVx1`` (2)
+2:1 multiplexer                                ``AO22x1`` with an ``INVx1`` on the select
+Compare or count bit                           ``XOR2x1``
+Long wire                                      ``BUFx4f``
+Hold fix                                       ``HB1xp67`` delay cell
+Constants                                      ``TIEHIx1`` and ``TIELOx1``
+=============================================  ==================================================
+
+Every spare is RVT. A spare waits for years at full leakage, and RVT leaks
+least of the three thresholds. A spare that a change puts on a control path
+at SS costs about 10 ps more than its LVT twin, which the slack of those
+paths covers (section 19.2). The spares count in the Vt mix of section
+14.5 like any other cell.
+
+The inputs of the NAND gates sit on the cluster's ``TIEHIx1`` and every
+other spare input on its ``TIELOx1``, so either constant stands in each
+cluster for a change. The spare outputs are unconnected. A change breaks a
+tie in metal and connects the spare to the logic. The spares and their tie
+nets are ``dont_touch`` and placed FIRM, so that no later stage (repair,
+the tree builder, leakage recovery, the ECO stage) removes, moves or
+resizes them. A change must clear ``dont_touch`` on the cells and nets that
+it rewires.
+
+The spare flop's clock pin sits on the low tie, off the clock tree, and
+the flop is on no scan chain. The tree builder balances 10,548 registers
+of ``clk`` with a skew of 11.0 ps in release 2.0, against a limit of 25 ps,
+and port skew at SS stands at 30.5 ps in shift against the 33.9 ps bound.
+A hundred unused sinks spread over the die on the grid would add leaf
+buffers and wire to the tree for no function. A flop on a chain must be
+clocked to shift, so it joins the chains only once it is clocked. A change
+that uses the flop connects its clock pin to the nearest leaf net of the
+tree, its scan enable to the nearest net of the ``scan_en`` tree, and its
+scan input and output into the nearest chain, by reconnecting the scan
+input of the chain's next flop. The reset of section 10 is synchronous, so
+the flop is cleared by the NOR on its data input from the core's
+synchronized reset.
+
+19.2 Count, Grid and Reach
+--------------------------
+
+The spares make up 1 to 2% of the placed cells, the usual share for a block
+that is expected to need a few metal-only fixes after its masks are made.
+The reach of a cluster follows from the wire that a spare may add to a
+control path at SS, derived below for a spare driven by and driving an x1
+gate.
+
+======================================================================  ===========
+Item                                                                    Value
+======================================================================  ===========
+``NAND2x1`` (RVT, SS) delay per fF of load, 20 ps input slew            6.5 ps/fF
+Signal wire capacitance, the kit's estimate                             0.173 fF/um
+Load delay per um of wire                                               1.12 ps/um
+Wire budget for one change, to the cluster and back (5.8% of 678 ps)    39 ps
+Wire there and back within the budget (35.8 ps, and 2.9 ps of RC)       32 um
+Reach, the longest distance from a logic cell to a cluster              16 um
+======================================================================  ===========
+
+At SS after routing (run ``spare_grid``), 3,739 of the 3,932 register
+inputs of the core control, issue and capture units keep at least 60 ps of
+slack, which holds the wire budget and the spare's own delay of about 20 ps.
+The other 193, the tightest at 10.8 ps, need the cluster's ``BUFx4f`` to
+drive the longer wire, or a change placed nearer. The APB registers keep
+234 ps. The clusters stand on a staggered grid: rows of points half a pitch apart,
+every second row offset by half a pitch, so that diamonds of half the
+pitch round the points tile the core in Manhattan distance. A pitch of
+30 um covers every point of the core within 15 um, 1 um inside the reach,
+which leaves room for the cells that legalization moves. Grid points up to
+half a pitch outside the core are drawn in to its edge. A point in an SRAM,
+its halo or the keep-out moves to the nearest free place within the reach,
+and is left out where there is none, or where another cluster stands within
+a quarter pitch. Where a cell beside an SRAM or in the channel between the
+capture memories still lies beyond the reach, a cluster is added at the
+nearest free place. A cluster stands in one row, or where the row is too
+narrow, as between the capture memories, stacked one cell to a row.
+
+The grid and its clusters are made by ``flow/spares.tcl``, from the pitch,
+reach and mix of ``flow/settings_2_1.tcl``, after the first legalization of
+placement, so that the coverage is measured on legal places.
+
+19.3 Spare Check
+----------------
+
+``scripts/check_spares.py`` holds a layout to the plan. It runs in CI on
+the placed database and in ``make signoff`` on the final one, where every
+cluster must also stand exactly where the placed database has it. It fails
+when any of the rules below fails, and the fault ``spare_cluster_removed``
+of the sign-off configuration shows that it does.
+
+=========  ====================================================================
+Rule       Holds when
+=========  ====================================================================
+count      The spares are 1 to 2% of the placed cells
+mix        Every cluster holds its 13 cells, of the masters above, fixed
+place      Every cell of a cluster lies within 4 um of the cluster's centre,
+           clear of the SRAMs, their halo and the keep-out, and on the final
+           database where the placed one has it
+ties       Every spare input is on a tie cell of its own cluster, and a tie
+           drives nothing outside its cluster
+outputs    Every spare output is unloaded
+reach      Every placed logic cell lies within 16 um of a cluster's centre
+=========  ====================================================================

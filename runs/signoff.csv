@@ -31,6 +31,22 @@ dpd_1475,setup_slack_ns,0.007496
 dpd_1475,synth_cells,70969
 dpd_1475,timed_endpoints,46146
 dpd_1475,wire_length_um,654730
+dpd_2_1,bench_composite_msps,1310.9
+dpd_2_1,bench_cycles,9001
+dpd_2_1,bench_full_rate_msps,1474.9
+dpd_2_1,cell_area_um2,12106.8
+dpd_2_1,core_area_um2,36093.4
+dpd_2_1,die_area_um2,37760.7
+dpd_2_1,excepted_endpoints,2452
+dpd_2_1,exceptions,16
+dpd_2_1,hold_slack_ns,0.013025
+dpd_2_1,max_delays_ns,0.678
+dpd_2_1,period_ns,0.678
+dpd_2_1,power_mw,122.329
+dpd_2_1,setup_slack_ns,0.006806
+dpd_2_1,synth_cells,70969
+dpd_2_1,timed_endpoints,46146
+dpd_2_1,wire_length_um,651948
 dpd_eco,bench_composite_msps,1253.6
 dpd_eco,bench_cycles,9001
 dpd_eco,bench_full_rate_msps,1410.4
