@@ -386,3 +386,44 @@ route ends with 8 gcell edges over the adjusted capacity in the tap channel,
 an open flow item in ``signoff/pending`` (``grade_grt_overflow``) that
 detailed routing clears with 0 violations. It changes no view that the chip
 reads.
+
+13 Release 2.1
+==============
+
+Release 2.1 is release 2.0 with 99 clusters of spare cells in its base
+layers (Emory-DPD Specification, section 19), so that a later fix can be
+made in metal and vias alone. Its views stand in ``views_2_1/``, built by
+``make spare-views`` from the final database in ``build/dpd_2_1``. The
+changes for the chip against release 2.0 are listed below, with the figures
+of the whole sign-off run ``spare_pass``.
+
+=========================  ===========================================================================
+Item                       Release 2.1 against release 2.0
+=========================  ===========================================================================
+Registers and behaviour    unchanged, cycle for cycle; the spares add no function
+Pins, pin order, layers    unchanged; ``views_2_1/dpd.lef`` equals ``views_2_0/dpd.lef`` but for its
+                           first line, so the abstract's pins and obstructions are release 1.0's
+Outline, keep-out, grid    unchanged
+Clocks and budgets         unchanged; the SDC of each mode names another register of mean clock
+                           arrival (``-reference_pin``), since the tree was built anew
+Timing models              written anew at SS, TT and FF from the layout; port skew 15.2 ps in the
+                           functional mode (at most 33.9 ps) and 31.3 ps in the shift mode, against
+                           11.1 and 30.5 ps in release 2.0, and a mean ``clk`` arrival at the port
+                           registers of 303 ps at SS
+Scan                       32 chains stitched anew by location, 244 to 341 flops as in release 2.0;
+                           the spare flops are on no chain
+Power and drop             122.3 mW with the full-rate workload at TT; static drop 1.97% on VDD and
+                           1.95% on VSS, an estimate, since the SRAM views carry no power data
+Threshold mix              SLVT 22.0%, LVT 19.1%, RVT 58.8% of 87,021 cells after recovery, spares
+                           counted, against 38.5%, 21.3% and 40.3% before
+Spares                     1,287 cells, RVT, ``dont_touch``; their tie nets ``spare_N_high`` and
+                           ``spare_N_low``; a metal change must clear ``dont_touch`` on what it
+                           rewires
+=========================  ===========================================================================
+
+Release 2.1 is signed off at 678 ps by the same rule, with the whole run
+``spare_pass`` and the release run ``release_2_1``. Its global route ends
+with 6 gcell edges over the adjusted capacity in the tap channel, an open
+flow item in ``signoff/pending`` (``spare_grt_overflow``) that detailed
+routing clears with 0 violations. For the chip it changes only the timing
+models and the reference pins of the SDC.

@@ -1351,3 +1351,45 @@ ties       Every spare input is on a tie cell of its own cluster, and a tie
 outputs    Every spare output is unloaded
 reach      Every placed logic cell lies within 16 um of a cluster's centre
 =========  ====================================================================
+
+19.4 Layout
+-----------
+
+Release 2.1 runs release 2.0's stages into ``build/dpd_2_1`` by ``make
+spare-STAGE``, with the settings of ``flow/settings_1475.tcl`` and then
+``flow/settings_2_1.tcl`` on top of the release's, and takes the grade's
+synthesized netlist and its synthesis hints (the RTL and constraints are
+the same, which the synthesis stage's input hash shows). The differences
+from release 2.0 are listed below.
+
+=================  =============================================================================
+Item               Release 2.1
+=================  =============================================================================
+Spare clusters     Placed after the first legalization of placement, fixed and ``dont_touch``,
+                   on the grid of section 19.2
+Scan chains        Stitched by location as in release 2.0, without the spare flops
+ECO                Repairs slew, capacitance and fanout on the routed database ahead of setup
+                   and hold, since leakage recovery left one RVT buffer of the table write data
+                   over the slew limit at SS (run ``spare_grid``)
+=================  =============================================================================
+
+The floorplan check holds release 2.1 to release 2.0's rules: the die and
+every pin to ``grade/pins.def``, and every region to at most 65% placed
+density after growth. The spare check of section 19.3 runs beside it.
+
+19.5 Sign-off
+-------------
+
+The sign-off configuration ``signoff/dpd_2_1.toml`` includes the locked
+limits of release 2.0 (``signoff/dpd_1475.limits.toml``), takes release
+2.0's design description and bench runs, the power workload of the
+``fullrate`` run, and ``[frozen]`` ports, pins, pin order and outline
+against release 1.0's final DEF. Its faults are release 2.0's on the 2.1
+build and ``spare_cluster_removed``. Its views stand in ``views_2_1/``,
+proved by ``[[rebuilt]]``. The sign-off command reported no spare as an
+unread input, a constant output or an unmatched register, so the
+configuration lists none. The project's own equivalence of the final netlist
+(section 15.3) compares 2,114 points, the outputs and the SRAM pins, in
+both netlists. The reference holds the same 10,662 registers as in release
+2.0, and the netlist holds release 2.0's 10,600 and the 99 spare flops,
+which reach no compare point.

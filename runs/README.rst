@@ -287,6 +287,30 @@ timing of the extracted layout, where the others give the router's.
      - 9
      - 0
      - 23,931
+   * - ``spare_first``
+     - Release 2.1, spares after global placement, global route
+     - 16.7
+     - 0.0
+     - 15.1
+     - 10
+     - 
+     - 
+   * - ``spare_grid``
+     - Release 2.1, spares on legal places, whole sign-off run, SIGNOFF FAIL
+     - 6.8
+     - 0.0
+     - 13.0
+     - 7
+     - 0
+     - 24,252
+   * - ``spare_pass``
+     - Release 2.1, slew repair in the ECO, whole sign-off run
+     - 6.8
+     - 0.0
+     - 13.0
+     - 7
+     - 0
+     - 24,252
 
 The records are ``runs/layout_first_route.rst`` for the first two rows and
 ``runs/signoff_first.rst`` for the third, all at K = 6. The last row is the
@@ -347,4 +371,10 @@ signed off. The attempts G1 to G12 (``runs/grade_via_gaps.rst``) took the
 via stacks out of the strap columns where that overflow lies, or held the
 table word registers higher in the channel, and took the overflow at global
 routing to 1 to 12 edges, none to 0. They are not in the table, since none
-was signed off.
+was signed off. The rows ``spare_first``, ``spare_grid`` and ``spare_pass``
+(``runs/spare_grid.rst``) are release 2.1, release 2.0 with 99 clusters of
+spare cells. The first placed the clusters on global places and failed the
+spare check's count (2.07%), the second on legal places at a 30 um grid and
+failed sign-off on one slew at SS (343 ps against 320), and the third,
+whose ECO also repairs slew, gave SIGNOFF PASS with every project check
+passing and 6 edges of overflow open as ``spare_grt_overflow``.
