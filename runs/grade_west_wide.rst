@@ -109,4 +109,5 @@ Router and deck DRC                0, 0               0, 0
 =================================  =================  =================
 
 The layout is kept. It closes ``grade_region_density``, which leaves
-``signoff/pending``, and the overflow is the grade's one open target.
+``signoff/pending``, and the overflow stays an open flow item (Emory-DPD
+Specification, section 15.4).

@@ -64,7 +64,7 @@ LVS                            clean                        0 opens of 92,922 ne
 Die area                       at most 37,761 um2           37,761 um2
 SLVT and RVT after recovery    at most 28%, at least 35%    14.6%, 63.6%
 Throughput at the DAC port     at least 1,228.8 MS/s        1,253.6 MS/s
-Global route overflow          none                         2 edges by 1 track each, open
+Global route overflow          a flow figure, not a target  2 edges by 1 track each, open
 =============================  ===========================  ======================================
 
 4. What Was Not Run or Is Estimated
