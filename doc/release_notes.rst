@@ -5,9 +5,9 @@ Emory-DPD Release Notes
 1 Releases
 ==========
 
-Emory-DPD is hardened as one flat level, ``dpd``, on ASAP7. Three releases
-of it are signed off by the rule of the Emory-DPD Specification, section
-15.4, and are listed below.
+Emory-DPD is hardened as one flat level, ``dpd``, on ASAP7. Its releases
+are signed off by the rule of the Emory-DPD Specification, section 15.4,
+and are listed below.
 
 ========  ======  ========================================  ==========================  ====================  ===============
 Release   Clock   Content                                   Sign-off configuration      Build folder          Views
@@ -15,6 +15,7 @@ Release   Clock   Content                                   Sign-off configurati
 1.0       709 ps  the block at K = 4                        ``signoff/dpd.toml``        ``build/dpd``         ``views/``
 1.1       709 ps  CLIP_COUNT, an ECO on release 1.0         ``signoff/dpd_eco.toml``    ``build/dpd_eco``     ``views_1_1/``
 2.0       678 ps  release 1.1 at a second speed grade       ``signoff/dpd_1475.toml``   ``build/dpd_1475``    ``views_2_0/``
+2.1       678 ps  release 2.0 with spare cells              ``signoff/dpd_2_1.toml``    ``build/dpd_2_1``     ``views_2_1/``
 ========  ======  ========================================  ==========================  ====================  ===============
 
 The global-route overflow of each release is a figure of the flow and not a
@@ -27,6 +28,7 @@ Release   Row                     Overflow at the end of global route  Run
 1.0       ``grt_overflow``        2 gcell edges by 1 track each        ``grt_fence``, ``grt_pass``
 1.1       ``eco_grt_overflow``    144 gcell edges by 175 tracks        ``eco_clip_count``
 2.0       ``grade_grt_overflow``  8 gcell edges by 9 tracks            ``grade_west_wide``
+2.1       ``spare_grt_overflow``  6 gcell edges by 7 tracks            ``spare_pass``
 ========  ======================  ===================================  ============================
 
 2 Release 1.0
@@ -314,38 +316,125 @@ stacks out of those strap columns, or holding the table word registers that
 cause the band's demand higher in the channel, left 1 to 12 edges that move
 with each placement.
 
-5 Test and CI
+5 Release 2.1
 =============
 
-5.1 CI
+5.1 Spares
+----------
+
+Release 2.1 is release 2.0 with spare cells in its base layers, so that a
+later fix can be made by rewiring them in metal and vias alone (Emory-DPD
+Specification, section 19). It keeps release 2.0's RTL, constraints,
+netlist, die, pins, pin order, keep-out, supply pins and targets at 678 ps,
+and is a drop-in for releases 1.1 and 2.0. 99 clusters of 13 RVT cells (a
+scan flop, two NAND2, two NOR2, two inverters, an XOR2, an AO22, a BUFx4f,
+an HB1 delay cell and a high and a low tie) stand on a staggered grid of
+30 um, with every input on a tie of its own cluster and every output
+unconnected, so that every logic cell lies within 16 um of a cluster. The
+layout is built by ``make spare-STAGE`` into ``build/dpd_2_1`` from the
+grade's netlist, with ``flow/settings_2_1.tcl`` on top of the grade's
+settings. The picture below shows the clusters (red), the edge of each
+cluster's reach (orange), the logic cells (grey), the SRAMs (blue) and the
+keep-out (magenta), drawn by ``make spare-cluster-map`` from the final DEF
+of run ``spare_pass``.
+
+.. image:: ../runs/images/spare_clusters.png
+   :width: 420
+   :alt: spare clusters of release 2.1
+
+5.2 Build and Sign-off
+----------------------
+
+Release 2.1 is the commit titled "Release 2.1: sign-off configuration
+signoff/dpd_2_1.toml ...". Its whole sign-off run ``spare_pass``
+(``runs/spare_grid.rst``) gave SIGNOFF PASS for ``signoff/dpd_2_1.toml`` (31
+passed), and each project check that ``make spare-signoff`` runs passed on
+the same layout, the spare check among them.
+
+A clean clone of the release commit, built by ``make release`` alone,
+rebuilt release 1.0 byte for byte and the final DEFs of releases 2.0 and
+2.1 equal to those of runs ``grade_west_wide`` and ``spare_pass``, and gave
+SIGNOFF PASS under the release bars for all four configurations (``dpd``,
+``dpd_eco``, ``dpd_1475`` and ``dpd_2_1``), with every project check
+passing or listed in ``signoff/pending``, in 174 minutes at 8 threads (run
+``release_2_1``, ``runs/release_2_1.rst``). Only the global-route overflow
+of each release passed as listed. Release 2.1 is signed off at 678 ps.
+
+5.3 Targets
+-----------
+
+The table below gives the targets of release 2.1 against the figures of the
+whole sign-off run ``spare_pass`` and of ``make spare-signoff`` on the same
+layout. Port skew is bounded in the functional mode.
+
+=============================  ===========================  =======================================
+Target                         Release 2.1                  Measured
+=============================  ===========================  =======================================
+Core clock, setup at SS        678 ps, 0 ps slack           +6.8 ps in func, +239.1 ps in shift
+Hold at SS, TT and FF          0 ps slack                   +13.0 ps worst, at FF
+Port skew at port registers    at most 33.9 ps              15.2 ps at SS (31.3 ps in shift)
+Static IR drop per rail        at most 2.5%                 1.97% VDD, 1.95% VSS
+SLVT after recovery            at most 28%                  22.0%, spares counted
+RVT after recovery             at least 35%                 58.8%, spares counted
+Rate at the DAC port           at least 1,474.56 MS/s       1,474.9 MS/s, ``fullrate`` run
+Die, pins, pin order           release 1.0's, ``[frozen]``  unchanged
+Placed cells                   about 84,000                 87,021, 1,287 of them spares
+Spare cells                    1 to 2% of the placed cells  1.48%, 99 clusters
+Spare reach                    every logic cell in 16 um    farthest 15.15 um
+Scan chains                    at most 600 flops            32 chains, 244 to 341, shift passes
+Router and deck DRC, LVS       clean                        0, 0, clean
+Region density after growth    at most 65%                  south 64.0% densest
+Equivalence                    proved                       proved, and sign-off ``equiv`` and
+                                                            ``rtl`` pass
+Power, full-rate at TT         none given                   122.3 mW
+Sign-off verdict               SIGNOFF PASS                 SIGNOFF PASS, run ``spare_pass``
+=============================  ===========================  =======================================
+
+5.4 Flow Items
+--------------
+
+Global routing ends with 6 gcell edges over the adjusted capacity by 7
+tracks, on the M5 strap column at x 110.0 um among the APB registers and
+core control, where release 2.0's lie, and detailed routing ends with 0
+violations (run ``spare_pass``). The overflow is the open flow item
+``spare_grt_overflow`` of ``signoff/pending``. The table word fence of
+release 2.0's attempt G8 gave 7 edges and 6 ps less setup there, so it was
+not taken.
+
+6 Test and CI
+=============
+
+6.1 CI
 ------
 
 The test command is ``make ci``, which ``.ci/run`` calls. It runs the
 sign-off command's lock, design, bench, mutants and coverage checks of
 release 1.0, the design and bench checks of release 1.1 on the patched RTL
 (``make eco-src``), and the lock, design and bench checks of release 2.0
-(``make grade-src``). It then takes release 1.0 and the 1,475 MHz grade each
-through detailed routing, with the early sign-off on the placed DEF, the
-placed slack, the floorplan check, the route check of the routed database
-in both modes (constraints, slack, supply pins, unrouted nets, router
-violations) and of the global route's overflow, the equivalence check of
-the routed netlist against the RTL, the scan shift through every chain of
-that netlist and the four-state check of the control outputs after reset. A
-failure passes only where ``signoff/pending`` lists it.
+(``make grade-src``), whose RTL and benches release 2.1 shares. It then
+takes release 1.0 and release 2.1 each through detailed routing, with the
+early sign-off on the placed DEF, the placed slack, the floorplan check,
+release 2.1's spare check on its placed DEF, the route check of the routed
+database in both modes (constraints, slack, supply pins, unrouted nets,
+router violations) and of the global route's overflow, the equivalence
+check of the routed netlist against the RTL, the scan shift through every
+chain of that netlist and the four-state check of the control outputs after
+reset. A failure passes only where ``signoff/pending`` lists it.
 
-To stay within 30 minutes, CI leaves out what follows detailed routing at
-both levels: leakage recovery and its Vt mix check, the repair on extracted
-wires, the route check, floorplan check and equivalence of the final
-database, and the hand-off views. Release 1.0's recovery alone takes 14
-minutes (12.9 minutes in run ``release_1_0``). It also leaves out the ECO
-layout of release 1.1. ``make signoff``
-and ``make release`` run all of it for every release. A run of ``.ci/run``
-on a clean clone of the commit titled "Record run grade_west_wide: ..."
-passed in 15 minutes (881 s) at 8 threads with an empty HOME, while the
-release run ``release_2_0_wide`` of the same commit went on beside it
-(``runs/release_2_0_wide.rst``).
+To stay within 30 minutes, CI leaves out what follows detailed routing:
+leakage recovery and its Vt mix check, the repair on extracted wires, the
+route check, floorplan check, spare check and equivalence of the final
+database, and the hand-off views. Release 1.0's recovery alone took 12.9
+minutes in run ``release_1_0``. It also leaves out the ECO layout of
+release 1.1 and the layout of release 2.0, which differs from release
+2.1's by the spares alone. ``make signoff`` and ``make release`` run all of
+it for every release. A run of ``.ci/run`` on a clean clone of the
+commit titled "tools/README: the tool behind the spare stage, the spare
+check and map, and the release 2.1 targets" passed in 16 minutes (948 s) at
+8 threads with an empty HOME, while the release run ``release_2_1`` went on
+beside it (``runs/release_2_1.rst``).
 
-5.2 Testbench
+6.2 Testbench
 -------------
 
 The testbench is ``tb/dpd_tb.sv``. ``make -C tb`` runs its twelve runs in

@@ -963,11 +963,15 @@ Release   Sign-off configuration      Clock   Whole run            Release run  
 1.0       ``signoff/dpd.toml``        709 ps  ``grt_pass``         ``release_1_0``       ``grt_overflow``        2
 1.1       ``signoff/dpd_eco.toml``    709 ps  ``eco_clip_count``   ``release_1_1``       ``eco_grt_overflow``    144
 2.0       ``signoff/dpd_1475.toml``   678 ps  ``grade_west_wide``  ``release_2_0_wide``  ``grade_grt_overflow``  8
+2.1       ``signoff/dpd_2_1.toml``    678 ps  ``spare_pass``       ``release_2_1``       ``spare_grt_overflow``  6
 ========  ==========================  ======  ===================  ====================  ======================  =====
 
-Each of the three gave SIGNOFF PASS in both runs, and the project's checks
-passed, so all three releases are signed off. Release 1.1 is the signed-off
-release at 709 ps, and release 2.0 is its second speed grade at 678 ps.
+Each of the four gave SIGNOFF PASS in both runs, and the project's checks
+passed, so all four releases are signed off. Release 1.1 is the signed-off
+release at 709 ps, release 2.0 is its second speed grade at 678 ps, and
+release 2.1 is release 2.0 with spare cells. The release run
+``release_2_1`` rebuilt releases 1.0, 1.1 and 2.0 as well, with the same
+verdicts.
 
 16 RTL Freeze
 =============
@@ -1393,3 +1397,10 @@ configuration lists none. The project's own equivalence of the final netlist
 both netlists. The reference holds the same 10,662 registers as in release
 2.0, and the netlist holds release 2.0's 10,600 and the 99 spare flops,
 which reach no compare point.
+
+Release 2.1 is signed off at 678 ps by the rule of section 15.4, with its
+whole run ``spare_pass`` and its release run ``release_2_1``. Its global
+route ends with 6 gcell edges over the adjusted capacity on the M5 strap
+column at x 110.0 um, and detailed routing clears them with 0 violations.
+The figure stays in ``signoff/pending`` as the open flow item
+``spare_grt_overflow``.

@@ -311,6 +311,14 @@ timing of the extracted layout, where the others give the router's.
      - 7
      - 0
      - 24,252
+   * - ``release_2_1``
+     - Releases 1.0 to 2.1, release run of a clean clone (2.1 shown)
+     - 6.8
+     - 0.0
+     - 13.0
+     - 7
+     - 0
+     - 24,252
 
 The records are ``runs/layout_first_route.rst`` for the first two rows and
 ``runs/signoff_first.rst`` for the third, all at K = 6. The last row is the
@@ -377,4 +385,9 @@ spare cells. The first placed the clusters on global places and failed the
 spare check's count (2.07%), the second on legal places at a 30 um grid and
 failed sign-off on one slew at SS (343 ps against 320), and the third,
 whose ECO also repairs slew, gave SIGNOFF PASS with every project check
-passing and 6 edges of overflow open as ``spare_grt_overflow``.
+passing and 6 edges of overflow open as ``spare_grt_overflow``. The row
+``release_2_1`` (``runs/release_2_1.rst``) is the release run of a clean
+clone that rebuilt release 1.0 exactly and the layouts of releases 2.0 and
+2.1 as in ``grade_west_wide`` and ``spare_pass``, and gave SIGNOFF PASS for
+all four configurations under the release bars, so release 2.1 is signed
+off.
