@@ -93,9 +93,10 @@ releases). It found the one violation and sized the buffer up.
 Two project checks failed as well. The route check counted the 99 spare
 flops, whose clock pins wait on their ties, as unclocked registers; it now
 counts them apart, by name, ``dont_touch`` and tie, and the spare check
-holds the ties. The equivalence of the final netlist was inconclusive
-(``no relation between the registers was found``), because release 2.1 had
-taken the grade's netlist without its synthesis hints. The stage now copies
+holds the ties. The equivalence of the final netlist was inconclusive,
+since the check found no relation between the registers, because release
+2.1 had taken the grade's netlist without its synthesis hints (excerpt in
+``tools/logs/``). The stage now copies
 them too, and the same final netlist then proved equivalent. The other
 checks passed: the floorplan check (south region 64.0% after growth), the
 spare check with the clusters as placed, scan shift through 32 chains, the
@@ -111,12 +112,11 @@ spare-views-commit``, ``make spare-picture``, ``make spare-cluster-map`` and
 ``make spare-signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4`` (64 minutes,
 with a rebuild of release 1.0 whose scripts had changed; release 1.0 rebuilt
 exactly). The ECO's design repair found the one slew violation and sized
-the buffer up:
+the buffer up (excerpt in ``tools/logs/``). The sign-off run and the
+project's checks ended as below:
 
 .. code-block:: text
 
-    [INFO RSZ-0034] Found 1 slew violations.
-    [INFO RSZ-0039] Resized 1 instances.
     PASS  electrical   13 of 13 items passed, 759 s
     PASS  ir           2 of 2 items passed, 1345 s
     PASS  clocks       16 of 16 items passed, 1420 s
