@@ -342,6 +342,14 @@ of run ``spare_pass``.
    :width: 420
    :alt: spare clusters of release 2.1
 
+The routed layout of release 2.1 (run ``spare_pass``, ``make
+spare-picture``) is shown below. At this scale the clusters do not stand
+out from the logic, which is why the picture above is drawn.
+
+.. image:: images/dpd_2_1_layout.png
+   :width: 360
+   :alt: routed layout of release 2.1
+
 5.2 Build and Sign-off
 ----------------------
 

@@ -142,6 +142,15 @@ cluster nearest the middle of the die out of a copy of the final DEF, and the
 spare check failed on it (``FAIL  place``), as it did by hand on a spare
 output connected to a flop's clock (``FAIL  outputs``).
 
+The clusters of the final layout are drawn below by ``make
+spare-cluster-map``: clusters red, the edge of each reach orange, logic
+cells grey, SRAMs blue and the keep-out magenta. No logic cell is drawn
+yellow, which would mark one beyond the reach.
+
+.. image:: images/spare_clusters.png
+   :width: 420
+   :alt: spare clusters of run spare_pass
+
 The figures of release 2.0 and release 2.1 are compared below. Port skew is
 given in the functional mode, whose bound is 33.9 ps, and in the shift mode.
 
