@@ -100,7 +100,10 @@ Port           Requirement
 
 Both clocks are used as they enter, with no divider inside the block, and
 both must run while either reset is low, because the resets are
-synchronized and act as synchronous resets. The 40 ns of each reset are 4
+synchronized and act as synchronous resets. Outside reset either clock may
+stop. An access to an APB-domain register then needs only ``pclk``, a core
+access waits until both clocks run, and ``irq`` follows the core event
+levels only while ``pclk`` runs. The 40 ns of each reset are 4
 ``pclk`` cycles and 57 ``clk`` cycles, as the Emory-DPD Interface, section
 6.5, derives.
 

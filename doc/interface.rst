@@ -16,7 +16,7 @@ apply and capture rules that the ports follow are given in the Emory-DPD
 Specification, sections 3 to 9. Complex words are packed {I[15:0], Q[15:0]}
 with I in bits 31:16.
 
-The parameter ``NUM_TAPS`` (K) sets the tap count. Its default is 6 and its
+The parameter ``NUM_TAPS`` (K) sets the tap count. Its default is 4 and its
 range 2 to 7, and the testbench never overrides it.
 
 2 Ports
@@ -70,7 +70,10 @@ the live configuration ignores its valid. Each band has a FIFO of four
 samples, and a pair is issued as soon as every enabled band holds a sample
 and the combiner is ready (Emory-DPD Specification, section 5). A pair
 takes four cycles, so a band may run at one sample every four cycles without
-loss, and a skew of up to two samples between the bands is absorbed. A
+loss, and a skew of up to two samples between the bands is absorbed. The
+skew is the difference between the counts of samples taken on the two
+bands, which may be at most two while each band carries at most one sample
+every four cycles. A
 sample that arrives at a full FIFO is dropped and sets OVERRUN of its band.
 UNDERRUN of band b is set in any cycle in which both bands are enabled, the
 FIFO of band b is empty and the FIFO of the other band is full. Both flags
@@ -110,7 +113,10 @@ composite register at edge E0 + 10, and ``dac_valid`` for it rises at edge
 E0 + 22. Phases 1 to 3 follow at edges E0 + 23 to E0 + 25. A pair that
 becomes ready while the previous pair is still issuing follows it without a
 gap. In general, phase 0 of pair P appears at the DAC port at the later of
-edge E0(P) + 22 and the edge after phase 3 of pair P - 1.
+edge E0(P) + 22 and the edge after phase 3 of pair P - 1. A pair that an
+APPLY makes ready by disabling the band that it waited for takes as E0 the
+edge one cycle before the cycle in which the core accepts the apply. The
+ports do not show that cycle.
 
 Every output y(n) with n >= 4P, where P is the named pair of an apply, uses
 the new configuration, and every earlier output uses the old one.
@@ -155,7 +161,8 @@ wait are listed below for the nominal clock periods.
      - 4 ``pclk``
 
 An access to a core resource therefore ends within 16 ``pclk`` cycles of its
-setup cycle, and a longer wait is an error. Only one access is in progress at
+setup cycle, counting the setup cycle and the cycle with ``pready`` at 1, and
+a longer wait is an error. Only one access is in progress at
 a time, so two core requests never meet.
 
 4.2 Errors
@@ -239,7 +246,8 @@ Bit     Name             Meaning
 7       OVERRUN_B        sticky, band B sample dropped at a full FIFO
 8       UNDERRUN_A       sticky, pair due while the band A FIFO was empty
 9       UNDERRUN_B       sticky, pair due while the band B FIFO was empty
-10      OBS_PENDING      an observation offset load waits for its sample index
+10      OBS_PENDING      the observation offset load of the latest accepted apply waits until its
+                         sample is taken, even when OBS_COUNT already equals its index
 ======  ===============  =====================================================================
 
 CAP_ADDR selects sample CAP_ADDR[8:0] of capture memory CAP_ADDR[10:9]. The
@@ -292,8 +300,9 @@ boundary, later only while the named pair of the previous apply is still in
 the pipeline, so an APPLY never waits for traffic. A capture, however, waits
 for its first pair and stays running while no traffic runs. The memories
 that a capture fills or skips are given in the Emory-DPD Specification,
-section 9. When both bands are disabled the capture ends at once and
-CAPTURE_INDEX keeps its previous value.
+section 9. When both bands are disabled, or an APPLY disables both before
+P_t is popped, the capture ends at once with every done flag set and no
+memory written, and CAPTURE_INDEX keeps its previous value.
 
 5.2 Requests That Meet
 ----------------------
@@ -325,12 +334,13 @@ given below.
    * - CAPTURE_START while a capture runs
      - ``pslverr``, the running capture goes on
    * - CAPTURE_START after an APPLY
-     - the capture uses the OBS_DELAY of that apply. With no traffic, P_t is
-       the named pair of the apply.
+     - the capture uses the OBS_DELAY in force at P_t, which is that of the
+       latest apply accepted before P_t is popped, even one accepted after
+       CAPTURE_START. With no traffic, P_t is the named pair of the apply.
    * - APPLY during a running capture
-     - the capture goes on by index with its O kept. An apply that changes the
-       band enables during a capture leaves the contents of that capture
-       unspecified.
+     - once P_t has popped, the capture goes on by index with its O kept.
+       An apply that changes the band enables during a capture leaves the
+       contents of that capture unspecified.
    * - APPLY within D + 4 band periods of the previous APPLY
      - the later apply may replace the pending observation load of the
        earlier one
@@ -382,9 +392,11 @@ reset value (the staged configuration to BAND_CTRL = 3 and all other fields
 is low, ``irq`` is low, and ``pready`` is held low until the reset is
 released. IRQ_STATUS is not stored and goes on showing the core event
 levels, which the APB reset does not clear. The core keeps its live
-configuration, its traffic, its counters, flags and capture. A core command
-already started completes, and the core drops its acknowledge when it sees
-the request low.
+configuration, its traffic, its counters, flags and capture. The core
+completes a command whose request rose before ``presetn`` fell and drops
+one whose request rose after it, and within one ``clk`` period of the fall
+either can happen. The core drops its acknowledge when it sees the request
+low.
 
 6.3 Reset Timing at the Ports
 -----------------------------
@@ -411,7 +423,10 @@ core access, against ``rst_n``                      ends with ``pslverr`` if its
 
 After both resets, traffic may start at edge R + 3 of ``clk``, and the first
 outputs follow the latency of section 3.4 with the start state of section
-6.1. Both clocks must run while either reset is asserted.
+6.1. Both clocks must run while either reset is asserted. Outside reset
+either clock may stop. An access to an APB-domain register needs only
+``pclk``, a core access waits until both clocks run, and ``irq`` follows the
+core event levels only while ``pclk`` runs.
 
 6.4 Accesses Against a Reset
 ----------------------------
@@ -441,7 +456,8 @@ The outcome of every APB access that meets a reset is listed below.
      - ``pready`` is held low, and the access is carried out after the reset
        ends, on the register values after reset
    * - core resource in progress when the APB domain enters reset
-     - the core completes the command already started. The access is held
+     - the core completes the command already started, as section 6.2
+       gives. The access is held
        with ``pready`` low and, if the master still presents it when the reset
        ends, is carried out again from its start on the register values after
        reset.

@@ -308,7 +308,10 @@ composite sample per cycle is sustained. Pairs are numbered P = 0, 1, 2 and
 so on from core reset, in the 16-bit counter PAIR_COUNT, which wraps.
 
 Because pairs are formed by sample index and not by cycle, a skew of up to
-two band samples between the two valids is absorbed without loss. The
+two band samples between the two valids is absorbed without loss. The skew
+is the difference between the counts of samples taken on the two bands. It
+may be at most two while each band carries at most one sample every four
+cycles. The
 sticky flag UNDERRUN of band b is set in any cycle in which both bands are
 enabled, the FIFO of band b is empty and the FIFO of the other band is full,
 that is when a pair is due and band b has no sample. The FIFO output word of
@@ -401,9 +404,13 @@ new FREQ_b from observation sample i = 4 x ((P + D) mod 2^16). The load
 waits until OBS_COUNT equals that value (compared modulo 2^18), and until
 then the previous value stays. If the observation stream has already passed
 that sample when the apply is accepted, the load waits until the counter
-comes round. STATUS bit OBS_PENDING is set while a load waits. Software must leave at least D + 4 band periods between two applies,
-or the later apply may replace the pending load of the earlier one before it
-takes effect. The model uses the same rule.
+comes round. A load stays pending from the acceptance of its apply until
+observation sample i is taken, even when OBS_COUNT already equals i.
+STATUS bit OBS_PENDING is set while a load waits, and shows the load of the
+latest accepted apply, which replaces a load still pending. Software must
+leave at least D + 4 band periods between two applies, or the later apply
+may replace the pending load of the earlier one before it takes effect. The
+model uses the same rule.
 
 9 Capture
 =========
@@ -417,16 +424,24 @@ CAPTURE_START is accepted when no capture runs. The first pair popped after
 acceptance is P_t, which CAPTURE_INDEX returns. The reference memory of band
 b stores the FIFO output words of pairs P_t to P_t + 2W - 1. The observation
 memory of band b stores d_b(m) for m = O to O + 2W - 1, where
-O = (P_t + D) mod 2^16 and D is OBS_DELAY of the live configuration. Both
+O = (P_t + D) mod 2^16 and D is OBS_DELAY of the live configuration in
+force at P_t, so an APPLY accepted after CAPTURE_START and before P_t is
+popped sets it. Both
 captures start by sample index, with both counters counted from core reset,
 so the cycle in which the trigger lands does not move the pairing of
 reference and observation samples. D is chosen to cover the loop delay from
 the DAC port through the transmitter and feedback ADC, in decimated samples.
 If the observation stream has already passed O, the capture waits until the
-16-bit index comes round again.
+16-bit index comes round again. O counts as passed when d(O) has left the
+decimator before P_t is popped. The decimator output register takes d(m) 9
+``clk`` cycles after the edge that takes z(4m + 3), and P_t is popped 8
+cycles before its phase 0 enters the composite register.
 
 A band that is disabled at P_t has both its memories skipped, and they are
-marked done at once. If both bands are disabled the capture ends at once.
+marked done at once. If both bands are disabled the capture ends at once,
+and so it does when an APPLY disables both bands before P_t is popped.
+Every done flag is then set, no memory is written and CAPTURE_INDEX keeps
+its value.
 Each memory has its own done flag, and a capture runs while a started
 capture has a memory that is not done. The memories are read over APB only
 while no capture runs. The write rate is one word every two band periods for
