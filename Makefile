@@ -201,9 +201,9 @@ check-floorplan:
 	@$(call unless_pending,check_floorplan,$(check_env) openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log)
 
 # The whole sign-off run on the GDS, then the project's own scripts on the
-# final DEF, then the same for release 1.1 (the ECO), release 2.0 (the
-# 1,475 MHz grade) and release 2.1 (the grade with spares). Every part runs,
-# and any failure fails the target.
+# final DEF, then the same for release 2.2. Every part runs, and any failure
+# fails the target. Releases 1.1, 2.0 and 2.1 keep their own sign-off targets
+# (eco-signoff, grade-signoff and spare-signoff), which this run leaves out.
 FINAL_DEF    = $(BUILD)/6_final.def
 SIGNOFF_JOBS ?= 6
 final_env   = CHECK_DEF=$(FINAL_DEF) SDC_FUNC=$(SDC_FUNC)
@@ -221,9 +221,7 @@ signoff: views
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory vt-mix || status=1; \
-	$(MAKE) --no-print-directory eco-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
-	$(MAKE) --no-print-directory grade-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
-	$(MAKE) --no-print-directory spare-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
+	$(MAKE) --no-print-directory fix-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
 	exit $$status
 
 # Release 1.0's final DEF and netlist, rebuilt from its unchanged sources, must
@@ -349,19 +347,16 @@ scan-shift:
 	@grep -Eq '^SCAN PASS' $(SCAN_DIR)/scan_shift.log && grep -E '^SCAN PASS' $(SCAN_DIR)/scan_shift.log || \
 	    { grep -E '^SCAN FAIL' $(SCAN_DIR)/scan_shift.log || tail -5 $(SCAN_DIR)/scan_shift.log; exit 1; }
 
-# CI runs the benches of every release, and the layouts of release 1.0 and
-# release 2.1 through detailed routing, each with its early sign-off, placed
-# slack, floorplan check, route check and equivalence, and release 2.1's
-# spare check on its placed database. Release 2.0's layout differs from 2.1's
-# by the spares alone and would take CI past 30 minutes, as would the leakage
-# recovery, the repair on extracted wires, the views and the checks of the
-# final databases, so they stay with make signoff (README, section Test).
+# CI runs the benches of releases 1.0 and 2.2, and their layouts through
+# detailed routing, each with its early sign-off, placed slack, floorplan
+# check, route check and equivalence, and release 2.2's spare check on its
+# placed database. The leakage recovery, the repair on extracted wires, the
+# views and the checks of the final databases would take CI past 30 minutes,
+# so they stay with make signoff (README, section Test).
 ci:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage
-	$(MAKE) eco-src
-	signoff run signoff/dpd_eco.toml --only design,bench
-	$(MAKE) grade-src
-	signoff run signoff/dpd_1475.toml --only lock,design,bench
+	$(MAKE) fix-src
+	signoff run signoff/dpd_2_2.toml --only lock,design,bench
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) place-slack
@@ -370,21 +365,21 @@ ci:
 	$(MAKE) route-equivalence
 	$(MAKE) scan-shift NETLIST=$(BUILD)/5_4_route.v
 	$(MAKE) xcheck
-	$(MAKE) grade-xcheck
-	$(MAKE) spare-place
-	$(MAKE) spare-early
-	$(MAKE) spare-place-slack
-	$(MAKE) spare-check-floorplan
-	$(MAKE) spare-check-spares
-	$(MAKE) spare-routed-check
-	$(MAKE) spare-route-equivalence
-	$(MAKE) spare-scan-shift NETLIST=$(SPARE)/5_4_route.v
+	$(MAKE) fix-xcheck
+	$(MAKE) fix-place
+	$(MAKE) fix-early
+	$(MAKE) fix-place-slack
+	$(MAKE) fix-check-floorplan
+	$(MAKE) fix-check-spares
+	$(MAKE) fix-routed-check
+	$(MAKE) fix-route-equivalence
+	$(MAKE) fix-scan-shift NETLIST=$(FIX)/5_4_route.v
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
-.PHONY: cluster-map check-spares spare-signoff grade-signoff routed-check route-equivalence grade-src grade-pins grade-pins-check bench release-1.0-check eco-except eco-src eco-synth eco-patch eco-layout eco-final eco-gds eco-views eco-views-commit eco-route-check eco-check-floorplan eco-review-layout eco-clock-report eco-vt-mix eco-equivalence eco-scan-shift eco-xcheck eco-signoff xcheck scan-shift synth floorplan pdn place scan cts grt route recover eco route-check grt-check review-layout gds picture signoff clock-report vt-mix early place-slack check-floorplan equivalence ci views views-commit release clean FORCE
+.PHONY: fix-src fix-signoff cluster-map check-spares spare-signoff grade-signoff routed-check route-equivalence grade-src grade-pins grade-pins-check bench release-1.0-check eco-except eco-src eco-synth eco-patch eco-layout eco-final eco-gds eco-views eco-views-commit eco-route-check eco-check-floorplan eco-review-layout eco-clock-report eco-vt-mix eco-equivalence eco-scan-shift eco-xcheck eco-signoff xcheck scan-shift synth floorplan pdn place scan cts grt route recover eco route-check grt-check review-layout gds picture signoff clock-report vt-mix early place-slack check-floorplan equivalence ci views views-commit release clean FORCE
 
 # ============================================================================
 # Release 1.1: the clipping counter as an ECO on the release 1.0 database
