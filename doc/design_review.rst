@@ -57,7 +57,8 @@ still held for the fixed plan and are fixed in the Emory-DPD Specification.
        and ``irq`` could stay unknown.
      - serious
      - Every register whose old value reaches an output is reset to the
-       model's start state, and every clock gate enable includes the reset.
+       model's start state, and the clock gate of every register with a
+       reset includes the reset in its enable.
      - ``reset_start``, ``resets``, and the four-state simulation with
        valids and APB idle through reset
    * - DR-4

@@ -494,8 +494,9 @@ Reset        Step                                                    Cycles     
 ===========  ======================================================  ==========  ================
 
 The core pipeline needs only one cycle of its synchronized reset, because
-every valid bit and history is reset at once and every clock gate enable
-includes the reset, so nothing has to be flushed. The four-phase rule that
+every valid bit and history is reset at once and the clock gate of every
+register with a reset includes the reset in its enable, so nothing has to
+be flushed. The four-phase rule that
 the core accepts a request only after seeing it low covers a request that is
 still high when the core leaves reset. At 0.709 ns, 40 ns is 56.4 core
 cycles, rounded up to 57.

@@ -524,7 +524,11 @@ register shifts in test. A gate serves each enabled register group of about
 input and history registers on their valids, the interpolator and decimator
 phases, the capture registers, the configuration registers and the APB
 registers. Each gate enable includes the reset of its domain, so that a
-synchronous reset reaches the registers behind it.
+synchronous reset reaches the registers behind it. The gate of the core's
+table read-back word is the exception, since the word has no reset and the
+reset closes its gate. The APB side may still take the word after the
+acknowledge of a TABLE_READ that a core reset follows, as it may the
+response word and error flag, which have no gate and no reset.
 
 12 Memories
 ===========
