@@ -47,6 +47,22 @@ dpd_2_1,setup_slack_ns,0.006806
 dpd_2_1,synth_cells,70969
 dpd_2_1,timed_endpoints,46146
 dpd_2_1,wire_length_um,651948
+dpd_2_2,bench_composite_msps,1310.9
+dpd_2_2,bench_cycles,9001
+dpd_2_2,bench_full_rate_msps,1474.9
+dpd_2_2,cell_area_um2,12049.6
+dpd_2_2,core_area_um2,36093.4
+dpd_2_2,die_area_um2,37760.7
+dpd_2_2,excepted_endpoints,2452
+dpd_2_2,exceptions,16
+dpd_2_2,hold_slack_ns,0.012765
+dpd_2_2,max_delays_ns,0.678
+dpd_2_2,period_ns,0.678
+dpd_2_2,power_mw,122.278
+dpd_2_2,setup_slack_ns,0.01077
+dpd_2_2,synth_cells,70930
+dpd_2_2,timed_endpoints,46170
+dpd_2_2,wire_length_um,667646
 dpd_eco,bench_composite_msps,1253.6
 dpd_eco,bench_cycles,9001
 dpd_eco,bench_full_rate_msps,1410.4
