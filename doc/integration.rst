@@ -430,3 +430,48 @@ with 6 gcell edges over the adjusted capacity in the tap channel, an open
 flow item in ``signoff/pending`` (``spare_grt_overflow``) that detailed
 routing clears with 0 violations. For the chip it changes only the timing
 models and the reference pins of the SDC.
+
+14 Release 2.2
+==============
+
+Release 2.2 is release 2.1 with three faults of the RTL mended (Emory-DPD
+Specification, section 20). Releases 1.0 to 2.1 carry them: an IM3
+coefficient of 0x8000_8000 gives a wrong real part, a band's NCO keeps its
+phase while the band is disabled and no pair is issued, and a core reset
+after the acknowledge of a TABLE_READ can leave another word in TABLE_DATA0
+to TABLE_DATA7. Release 2.2's views stand in
+``views_2_2/``, built by ``make fix-views`` from the final database in
+``build/dpd_2_2``. The changes for the chip against release 2.1 are listed
+below, with the figures of the whole sign-off run ``fix_pass``.
+
+=========================  ===========================================================================
+Item                       Release 2.2 against release 2.1
+=========================  ===========================================================================
+Registers and behaviour    release 2.1's registers and six more bits of the widened IM3 coefficient
+                           product; the same latency and cycle timing; outputs differ only where a
+                           fault of release 2.1 acts
+Pins, pin order, layers    unchanged; ``views_2_2/dpd.lef`` equals ``views_2_1/dpd.lef`` but for its
+                           first line
+Outline, keep-out, grid    unchanged
+Clocks and budgets         unchanged; the SDC of each mode names another register of mean clock
+                           arrival (``-reference_pin``), since the tree was built anew
+Timing models              written anew at SS, TT and FF from the layout; port skew 14.6 ps in the
+                           functional mode (at most 33.9 ps) and 44.3 ps in the shift mode, against
+                           15.2 and 31.3 ps in release 2.1, and a mean ``clk`` arrival at the port
+                           registers of 312 ps at SS
+Scan                       32 chains stitched anew by location, 243 to 338 flops; the spare flops
+                           are on no chain
+Power and drop             122.3 mW with the full-rate workload at TT; static drop 2.06% on VDD and
+                           1.97% on VSS, an estimate, since the SRAM views carry no power data
+Threshold mix              SLVT 21.9%, LVT 20.1%, RVT 58.0% of 86,111 cells after recovery, spares
+                           counted, against 36.0%, 23.5% and 40.6% before
+Spares                     1,287 cells in 99 clusters, as in release 2.1, at new places
+=========================  ===========================================================================
+
+Release 2.2 is signed off at 678 ps by the same rule, with the whole run
+``fix_pass`` and the release run ``release_2_2``. Its global route ends
+with 3 gcell edges over the adjusted capacity in the tap channel, an open
+flow item in ``signoff/pending`` (``fix_grt_overflow``) that detailed
+routing clears with 0 violations. For the chip it changes the timing models
+and the reference pins of the SDC, and the outputs where release 2.1's
+faults act.

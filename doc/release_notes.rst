@@ -16,7 +16,14 @@ Release   Clock   Content                                   Sign-off configurati
 1.1       709 ps  CLIP_COUNT, an ECO on release 1.0         ``signoff/dpd_eco.toml``    ``build/dpd_eco``     ``views_1_1/``
 2.0       678 ps  release 1.1 at a second speed grade       ``signoff/dpd_1475.toml``   ``build/dpd_1475``    ``views_2_0/``
 2.1       678 ps  release 2.0 with spare cells              ``signoff/dpd_2_1.toml``    ``build/dpd_2_1``     ``views_2_1/``
+2.2       678 ps  release 2.1 with three RTL faults mended  ``signoff/dpd_2_2.toml``    ``build/dpd_2_2``     ``views_2_2/``
 ========  ======  ========================================  ==========================  ====================  ===============
+
+Releases 1.0 to 2.1 carry three faults of the RTL, which release 2.2 mends
+(section 6.1). An IM3 coefficient of 0x8000_8000 (-2 - 2j) gives a wrong real
+part, a band's NCO keeps its phase while the band is disabled and no pair is
+issued, and a core reset after the acknowledge of a TABLE_READ can leave
+another word in TABLE_DATA0 to TABLE_DATA7.
 
 The global-route overflow of each release is a figure of the flow and not a
 target. Each stays in ``signoff/pending`` as an open flow item, as listed
@@ -29,6 +36,7 @@ Release   Row                     Overflow at the end of global route  Run
 1.1       ``eco_grt_overflow``    144 gcell edges by 175 tracks        ``eco_clip_count``
 2.0       ``grade_grt_overflow``  8 gcell edges by 9 tracks            ``grade_west_wide``
 2.1       ``spare_grt_overflow``  6 gcell edges by 7 tracks            ``spare_pass``
+2.2       ``fix_grt_overflow``    3 gcell edges by 3 tracks            ``fix_pass``
 ========  ======================  ===================================  ============================
 
 2 Release 1.0
@@ -48,7 +56,8 @@ and a core of 208.548 x 173.070 um.
 A clean clone of the release commit, built by ``make release`` alone, gave
 SIGNOFF PASS (30 checks passed, 4 not applicable) under the release bars,
 and every project check passed, in 50 minutes at 8 threads (run
-``release_1_0``, ``runs/release_1_0.rst``). The release is signed off.
+``release_1_0``, ``runs/release_1_0.rst``). The release is signed off. It
+carries the three RTL faults that release 2.2 mends (section 6.1).
 
 Signed off are the function (bench, gate-level runs, equivalence, coverage
 and mutants), timing in both modes at SS, TT and FF, port skew and clock
@@ -167,7 +176,8 @@ met. A clean clone of that commit, built by ``make release`` alone, rebuilt
 release 1.0 byte for byte and gave SIGNOFF PASS for both releases under the
 release bars, with every project check passing or listed, in 106 minutes at
 8 threads (run ``release_1_1``, ``runs/release_1_1.rst``). Release 1.1 is
-signed off, and it is the signed-off release at 709 ps.
+signed off, and it is the signed-off release at 709 ps. It carries the
+three RTL faults that release 2.2 mends (section 6.1).
 
 The project's own equivalence check of the ECO netlist gave no answer at
 the release and passed there only as listed (``eco_equivalence``). It now
@@ -264,7 +274,8 @@ three configurations (``dpd``, ``dpd_eco`` and ``dpd_1475``), with every
 project check passing or listed in ``signoff/pending``, in 151 minutes at 8
 threads (run ``release_2_0_wide``, ``runs/release_2_0_wide.rst``). Only the
 global-route overflow of each release passed as listed. Release 2.0 is
-signed off at 678 ps.
+signed off at 678 ps. It carries the three RTL faults that release 2.2
+mends (section 6.1).
 
 The earlier release run ``release_2_0`` (``runs/release_2_0.rst``) built
 the layout of ``grade_pass``, whose floorplan check passed there only with
@@ -366,7 +377,8 @@ SIGNOFF PASS under the release bars for all four configurations (``dpd``,
 ``dpd_eco``, ``dpd_1475`` and ``dpd_2_1``), with every project check
 passing or listed in ``signoff/pending``, in 174 minutes at 8 threads (run
 ``release_2_1``, ``runs/release_2_1.rst``). Only the global-route overflow
-of each release passed as listed. Release 2.1 is signed off at 678 ps.
+of each release passed as listed. Release 2.1 is signed off at 678 ps. It
+carries the three RTL faults that release 2.2 mends (section 6.1).
 
 5.3 Targets
 -----------
@@ -409,45 +421,156 @@ violations (run ``spare_pass``). The overflow is the open flow item
 release 2.0's attempt G8 gave 7 edges and 6 ps less setup there, so it was
 not taken.
 
-6 Test and CI
+6 Release 2.2
 =============
 
-6.1 CI
+6.1 Change
+----------
+
+Release 2.2 is release 2.1 with three faults of the RTL mended. Releases
+1.0 to 2.1 carry them. Release 2.2 keeps release 2.1's constraints, flow
+settings, spare grid, die, pins, pin order, keep-out, supply pins, latency
+of 12 cycles and targets at 678 ps, and is a drop-in for releases 1.1 to
+2.1. The faults are listed below with the rule that each breaks.
+
+=========================================  ========================================================
+Fault of releases 1.0 to 2.1               Rule and outcome in release 2.2
+=========================================  ========================================================
+An IM3 coefficient of 0x8000_8000          Every IM3_COEF value is legal and C p is exact
+(-2 - 2j) gives a real part off by         (Emory-DPD Specification, section 3.3). The negated sum
+-2^17 Im(p)                                -(C_I + C_Q) is held in 18 bits.
+A band's NCO keeps its phase while the     The NCO is held at zero while the band is disabled
+band is disabled and no pair is issued,    (sections 3.2 and 5), with or without pairs issued.
+and resumes from it when enabled again
+A core reset after the acknowledge of a    A core access whose acknowledge was seen completes
+TABLE_READ can leave another word in       normally (Emory-DPD Interface, section 6.4). The core
+TABLE_DATA0 to TABLE_DATA7                 keeps the read-back word through its reset.
+=========================================  ========================================================
+
+The RTL changes are ``fix/rtl.patch`` on release 2.1's sources, the model
+follows the NCO rule through ``fix/model.patch``, and the bench gains a
+segment for each fault through ``fix/tb.patch`` (Emory-DPD Specification,
+sections 20.1 and 20.2). Each segment fails on release 2.1's RTL, and the
+sign-off configuration plants each fault back and requires the bench to
+fail. The layout is built again by ``make fix-STAGE`` into
+``build/dpd_2_2`` from release 2.2's own synthesis, with release 2.1's
+settings and a 10 ps setup margin in the repair on extracted wires
+(``flow/settings_2_2.tcl``). The routed layout (run ``fix_pass``, ``make
+fix-picture``) is shown below.
+
+.. image:: images/dpd_2_2_layout.png
+   :width: 360
+   :alt: routed layout of release 2.2
+
+6.2 Build and Sign-off
+----------------------
+
+Release 2.2 is the commit titled "Release 2.2: record run fix_pass ...".
+Its whole sign-off run ``fix_pass`` (``runs/fix_pass.rst``) gave SIGNOFF
+PASS for ``signoff/dpd_2_2.toml`` (31 passed), and each project check that
+``make fix-signoff`` runs passed on the same layout, the spare check among
+them.
+
+A clean clone of the release commit, built by ``make release`` alone,
+rebuilt release 1.0 byte for byte and release 2.2's final DEF and netlist
+equal to those of ``fix_pass``, and gave SIGNOFF PASS under the release
+bars for ``dpd`` and ``dpd_2_2``, with every project check passing or
+listed in ``signoff/pending``, in 104 minutes at 8 threads (run
+``release_2_2``, ``runs/release_2_2.rst``). Only the global-route overflow
+of each release passed as listed. Release 2.2 is signed off at 678 ps.
+
+6.3 Targets
+-----------
+
+The table below gives the targets of release 2.2 against the figures of the
+whole sign-off run ``fix_pass`` and of ``make fix-signoff`` on the same
+layout. Port skew is bounded in the functional mode.
+
+=============================  ===========================  =======================================
+Target                         Release 2.2                  Measured
+=============================  ===========================  =======================================
+Core clock, setup at SS        678 ps, 0 ps slack           +10.8 ps in func, +162.1 ps in shift
+Hold at SS, TT and FF          0 ps slack                   +12.8 ps worst, at FF
+Port skew at port registers    at most 33.9 ps              14.6 ps at SS (44.3 ps in shift)
+Static IR drop per rail        at most 2.5%                 2.06% VDD, 1.97% VSS
+SLVT after recovery            at most 28%                  21.9%, spares counted
+RVT after recovery             at least 35%                 58.0%, spares counted
+Rate at the DAC port           at least 1,474.56 MS/s       1,474.9 MS/s, ``fullrate`` run
+Latency                        12 cycles                    12 cycles, bench
+IM3 coefficients               every value exact            bench ``im3_coef``, 0x8000_8000 included
+Disabled band's NCO            held at zero                 bench ``restart``
+Reads against a core reset     value from before the reset  bench ``read_reset``
+Die, pins, pin order           release 1.0's, ``[frozen]``  unchanged
+Placed cells                   about 84,000                 86,111, 1,287 of them spares
+Spare cells                    1 to 2% of the placed cells  1.49%, 99 clusters
+Spare reach                    every logic cell in 16 um    farthest 15.17 um
+Scan chains                    at most 600 flops            32 chains, 243 to 338, shift passes
+Router and deck DRC, LVS       clean                        0, 0, clean
+Region density after growth    at most 65%                  south 62.2% densest
+Equivalence                    proved                       proved, and sign-off ``equiv`` and
+                                                            ``rtl`` pass
+Power, full-rate at TT         none given                   122.3 mW
+Sign-off verdict               SIGNOFF PASS                 SIGNOFF PASS, run ``fix_pass``
+=============================  ===========================  =======================================
+
+6.4 Flow Items
+--------------
+
+Global routing ends with 3 gcell edges over the adjusted capacity by 1
+track each, in the tap channel at x 96.9 to 99.8 um and y 120.8 to 122.6
+um among the gain-table read nets and IM3 operand nets, and detailed
+routing ends with 0 violations (run ``fix_pass``). The overflow is the
+open flow item ``fix_grt_overflow`` of ``signoff/pending``, against 6
+edges in release 2.1.
+
+6.5 Weaknesses
+--------------
+
+The three bench segments leave out three situations, which the Emory-DPD
+Specification, section 20.2, lists. The worst setup path at SS (+10.8 ps)
+runs from the band A rotator to the composite register's band sum, and the
+widened IM3 coefficient product reads +7.2 ps in the functional mode of the
+project's route check.
+
+7 Test and CI
+=============
+
+7.1 CI
 ------
 
 The test command is ``make ci``, which ``.ci/run`` calls. It runs the
 sign-off command's lock, design, bench, mutants and coverage checks of
-release 1.0, the design and bench checks of release 1.1 on the patched RTL
-(``make eco-src``), and the lock, design and bench checks of release 2.0
-(``make grade-src``), whose RTL and benches release 2.1 shares. It then
-takes release 1.0 and release 2.1 each through detailed routing, with the
-early sign-off on the placed DEF, the placed slack, the floorplan check,
-release 2.1's spare check on its placed DEF, the route check of the routed
-database in both modes (constraints, slack, supply pins, unrouted nets,
-router violations) and of the global route's overflow, the equivalence
-check of the routed netlist against the RTL, the scan shift through every
-chain of that netlist and the four-state check of the control outputs after
-reset. A failure passes only where ``signoff/pending`` lists it.
+release 1.0 and the lock, design and bench checks of release 2.2 on its
+patched sources (``make fix-src``). It then takes releases 1.0 and 2.2 each
+through detailed routing, with the early sign-off on the placed DEF, the
+placed slack, the floorplan check, release 2.2's spare check on its placed
+DEF, the route check of the routed database in both modes (constraints,
+slack, supply pins, unrouted nets, router violations) and of the global
+route's overflow, the equivalence check of the routed netlist against the
+RTL, the scan shift through every chain of that netlist and the four-state
+check of the control outputs after reset. A failure passes only where
+``signoff/pending`` lists it.
 
 To stay within 30 minutes, CI leaves out what follows detailed routing:
 leakage recovery and its Vt mix check, the repair on extracted wires, the
 route check, floorplan check, spare check and equivalence of the final
 database, and the hand-off views. Release 1.0's recovery alone took 12.9
-minutes in run ``release_1_0``. It also leaves out the ECO layout of
-release 1.1 and the layout of release 2.0, which differs from release
-2.1's by the spares alone. ``make signoff`` and ``make release`` run all of
-it for every release. A run of ``.ci/run`` on a clean clone of the
-commit titled "tools/README: the tool behind the spare stage, the spare
-check and map, and the release 2.1 targets" passed in 16 minutes (948 s) at
-8 threads with an empty HOME, while the release run ``release_2_1`` went on
-beside it (``runs/release_2_1.rst``).
+minutes in run ``release_1_0``. ``make signoff`` and ``make release`` run
+all of it for both releases. Releases 1.1, 2.0 and 2.1 are left out of
+both, as the README says. A run of ``.ci/run`` on a clean clone of the
+commit titled "Release 2.2: record run fix_pass ..." passed in 15 minutes
+(926 s) at 8 threads with an empty HOME, while the release run
+``release_2_2`` went on beside it (``runs/release_2_2.rst``).
 
-6.2 Testbench
+7.2 Testbench
 -------------
 
 The testbench is ``tb/dpd_tb.sv``. ``make -C tb`` runs its twelve runs in
-Verilator, and ``make bench PERIOD=0.678`` runs the benches of both
-releases with ``clk`` at another period. Its run ``fullrate`` is the
+Verilator, and ``make bench PERIOD=0.678`` runs the benches of releases
+1.0 and 1.1 with ``clk`` at another period. Release 2.2's bench, with the
+segments of section 6.1, runs by ``make -C build/dpd_2_2/src/tb
+PERIOD=0.678`` after ``make fix-src``, and every run passes at 0.678 and
+0.709 ns. Its run ``fullrate`` is the
 full-rate workload, with both bands every 4 cycles, so a DAC output at every
 edge, and with a capture and a mid-run apply, checked bit-exact and without
 a gap at the DAC port. It gives 1,410.4 MS/s at 0.709 ns and 1,474.9 MS/s

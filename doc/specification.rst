@@ -965,12 +965,13 @@ cause, as an open flow item.
 
 The overflow check reports an overflow up to the figure of that row as open
 and a larger one as failed, so an overflow cannot grow unseen. ``make
-grt-check`` and the route check of every level (``make route-check``,
-``make eco-route-check``, ``make grade-route-check`` and the routed checks
-that CI runs) end with an error on a failed overflow, each against the row
-under its own key, and the faults ``grt_overflow_added`` and
-``grade_overflow_added`` of the sign-off configurations show this in every
-whole run.
+grt-check`` and the route check of every release (``make route-check``,
+``make fix-route-check`` and the routed checks that CI runs, and ``make
+eco-route-check``, ``make grade-route-check`` and ``make
+spare-route-check`` of the earlier releases) end with an error on a failed
+overflow, each against the row under its own key, and the faults
+``grt_overflow_added`` and ``fix_overflow_added`` of the sign-off
+configurations show this in every whole run.
 
 The releases stand as listed below. The later release runs
 ``release_2_0`` and ``release_2_0_wide`` rebuilt releases 1.0 and 1.1 as
@@ -983,13 +984,16 @@ Release   Sign-off configuration      Clock   Whole run            Release run  
 1.1       ``signoff/dpd_eco.toml``    709 ps  ``eco_clip_count``   ``release_1_1``       ``eco_grt_overflow``    144
 2.0       ``signoff/dpd_1475.toml``   678 ps  ``grade_west_wide``  ``release_2_0_wide``  ``grade_grt_overflow``  8
 2.1       ``signoff/dpd_2_1.toml``    678 ps  ``spare_pass``       ``release_2_1``       ``spare_grt_overflow``  6
+2.2       ``signoff/dpd_2_2.toml``    678 ps  ``fix_pass``         ``release_2_2``       ``fix_grt_overflow``    3
 ========  ==========================  ======  ===================  ====================  ======================  =====
 
-Each of the four gave SIGNOFF PASS in both runs, and the project's checks
-passed, so all four releases are signed off. Release 1.1 is the signed-off
-release at 709 ps, release 2.0 is its second speed grade at 678 ps, and
-release 2.1 is release 2.0 with spare cells. The release run
-``release_2_1`` rebuilt releases 1.0, 1.1 and 2.0 as well, with the same
+Each of the five gave SIGNOFF PASS in both runs, and the project's checks
+passed, so all five releases are signed off. Release 1.1 is the signed-off
+release at 709 ps, release 2.0 is its second speed grade at 678 ps,
+release 2.1 is release 2.0 with spare cells, and release 2.2 is release
+2.1 with the three RTL faults of section 20.1 mended, which releases 1.0
+to 2.1 carry. The release run ``release_2_1`` rebuilt releases 1.0, 1.1
+and 2.0 as well, and ``release_2_2`` rebuilt release 1.0, with the same
 verdicts.
 
 16 RTL Freeze
@@ -1423,3 +1427,128 @@ route ends with 6 gcell edges over the adjusted capacity on the M5 strap
 column at x 110.0 um, and detailed routing clears them with 0 violations.
 The figure stays in ``signoff/pending`` as the open flow item
 ``spare_grt_overflow``.
+
+20 Release 2.2
+==============
+
+Release 2.2 is release 2.1 with three faults of the RTL mended. Releases
+1.0 to 2.1 keep them. Release 2.2 keeps release 2.1's constraints, flow
+settings, spare grid, die, pins, pin order, keep-out and supply pins, the
+latency of 12 cycles and every target of section 18 at 678 ps, and is a
+drop-in for releases 1.1 to 2.1. It adds no port or function, and six
+register bits for the widened IM3 coefficient product.
+
+20.1 RTL
+--------
+
+The changes are the hunks of ``fix/rtl.patch`` on release 2.1's sources.
+They are listed below with the rule that each restores.
+
+======================================  =========================================  =========================================
+Rule                                    Releases 1.0 to 2.1                        Release 2.2
+======================================  =========================================  =========================================
+C1 p1 and C2 p2 exact for every         -(C_I + C_Q) held in 17 bits, so           -(C_I + C_Q) held in 18 bits and
+IM3_COEF value (section 3.3)            0x8000_8000 (-2 - 2j) gives -65,536 for    multiplied as an 18 by 18-bit product
+                                        +65,536 and the real part is off by
+                                        -2^17 Im(p)
+NCO held at zero while the band is      cleared only at an issued pair of the      cleared in every cycle in which the band
+disabled (sections 3.2 and 5)           disabled band, so it kept its phase while  is disabled in the live configuration,
+                                        no pair was issued                         whose gate the disable opens
+A core access whose acknowledge was     the table read-back word reloaded from     the word is not loaded while the core
+seen completes normally (Emory-DPD      the gain tables in every core reset        is in reset
+Interface, section 6.4)                 cycle, so TABLE_DATA could take another
+                                        word
+======================================  =========================================  =========================================
+
+Every other pre-addition of the datapath is wide enough. The band and
+composite sums and differences take 18 bits from 17-bit parts, the rotator
+pre-sums of the combiners and observation filters stay within 23,170 (the
+largest magnitude of cos + sin) in 17 bits, the gain sums of the taps
+within 196,608 in 19 bits, the IM3 square and product pre-sums take 19 bits
+from 18-bit parts, and C_Q - C_I stays within 65,535 in 17 bits.
+
+The core hands the APB side three responses: the response word, its error
+flag and the table read-back word. The first two have kept their values
+through a core reset since release 1.1 (section 17.1), and release 2.2
+keeps the third, so every response that the APB side may take after the
+acknowledge survives the reset.
+
+The model follows the NCO rule in the same way (``fix/model.patch``). A
+band that any apply disables restarts at phase 0, even when a later apply
+enables it again before the next pair, and ``model/test_model.py`` checks
+this (check ``restart``).
+
+20.2 Testbench
+--------------
+
+Release 2.2's bench is release 1.1's with three segments added at the end
+of existing runs, since the sign-off command takes at most twelve runs
+(``fix/tb.patch``). Each also runs alone with ``+test=NAME``. They are
+listed below.
+
+==============  ============  ==========================================================================
+Segment         Run           Checks
+==============  ============  ==========================================================================
+``im3_coef``    ``apply``     cases ``im3_coef_1`` to ``im3_coef_3``: every gain zero, full-scale data on
+                              both bands, both coefficients at their limits (0x8000_8000 on each term,
+                              0x8000_0000, 0x7FFF_7FFF, 0x8001_8000, 0x7FFF_8000 and 0x8000_7FFF), every
+                              DAC word against the model
+``restart``     ``disabled``  cases ``restart`` (both bands disabled and enabled again by two applies with
+                              the bands idle) and ``restart_b`` (band B alone, band A without traffic),
+                              every DAC word against the model
+``read_reset``  ``resets``    a core reset swept in 1 ns steps across TABLE_READ of lags 0 to 2 with and
+                              without traffic, PAIR_COUNT reads and CAP_DATA reads. An access that ends
+                              without ``pslverr`` returns the value from before the reset.
+==============  ============  ==========================================================================
+
+The sign-off configuration plants each fault back into the patched RTL
+(``fix/faults/``), and the bench must fail on each. The segments leave
+three situations out. The coefficients change only at an apply with the bands
+idle, a band is disabled and enabled again only while no pair is issued,
+and each swept read starts on a falling ``pclk`` edge, so the reset moves
+against ``clk`` only by the drift between the clocks.
+
+20.3 Layout
+-----------
+
+Release 2.2 runs release 2.1's stages into ``build/dpd_2_2`` by ``make
+fix-STAGE``, from a synthesis of its own RTL, with the settings of
+``flow/settings_1475.tcl``, ``flow/settings_2_1.tcl`` and
+``flow/settings_2_2.tcl`` on top of the release's. The last sets the setup
+margin of the repair on extracted wires to 10 ps, against 3 ps in the other
+releases. The ECO times with ``scan_en`` and ``test_mode`` free, and the
+functional mode, which holds them at 0, read 3.9 ps less setup on the
+widened coefficient product. Synthesis gives 70,930 cells against release
+2.0's 70,969, and the layout holds 86,111 placed cells, 1,287 of them
+spares in 99 clusters (1.49%), with every logic cell within 15.17 um of a
+cluster. Every region holds at most 62.2% after growth. Global routing ends
+with 3 gcell edges over the adjusted capacity by 1 track each, in the tap
+channel at x 96.9 to 99.8 um and y 120.8 to 122.6 um, and detailed routing
+clears them with 0 violations. The figure stays in ``signoff/pending`` as
+the open flow item ``fix_grt_overflow``.
+
+20.4 Sign-off
+-------------
+
+The sign-off configuration ``signoff/dpd_2_2.toml`` includes the locked
+limits of release 2.0 (``signoff/dpd_1475.limits.toml``), takes release
+2.2's design description and bench runs, the power workload of the
+``fullrate`` run, and ``[frozen]`` ports, pins, pin order and outline
+against release 1.0's final DEF. Its faults are release 2.1's on the 2.2
+build and the three faults of section 20.1, each planted back into the
+patched RTL, on which the bench must fail. Its views stand in
+``views_2_2/``, proved by ``[[rebuilt]]``.
+
+The whole run ``fix_pass`` gave SIGNOFF PASS (31 passed), and each project
+check that ``make fix-signoff`` runs passed on the same layout: the
+floorplan and spare checks, the route check in both modes, the review of
+the layout, the equivalence of the final netlist with the RTL, scan shift
+through 32 chains, the four-state check, the clock report and the Vt mix.
+The release run ``release_2_2`` built a clean clone by ``make release``
+alone, rebuilt release 1.0 byte for byte and release 2.2's final DEF and
+netlist equal to those of ``fix_pass``, and gave SIGNOFF PASS for both
+configurations under the release bars. Release 2.2 is signed off at 678 ps
+by the rule of section 15.4. Its global route ends with 3 gcell edges over
+the adjusted capacity, which detailed routing clears with 0 violations, and
+the figure stays in ``signoff/pending`` as the open flow item
+``fix_grt_overflow``.
