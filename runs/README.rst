@@ -319,6 +319,30 @@ timing of the extracted layout, where the others give the router's.
      - 7
      - 0
      - 24,252
+   * - ``fix_first``
+     - Release 2.2, mended RTL, whole sign-off run, SIGNOFF FAIL
+     - 6.3
+     - 0.0
+     - 12.8
+     - 3
+     - 0
+     - 24,195
+   * - ``fix_pass``
+     - Release 2.2, 10 ps margin in the ECO, whole sign-off run
+     - 10.8
+     - 0.0
+     - 12.8
+     - 3
+     - 0
+     - 24,195
+   * - ``release_2_2``
+     - Releases 1.0 and 2.2, release run of a clean clone (2.2 shown)
+     - 10.8
+     - 0.0
+     - 12.8
+     - 3
+     - 0
+     - 24,195
 
 The records are ``runs/layout_first_route.rst`` for the first two rows and
 ``runs/signoff_first.rst`` for the third, all at K = 6. The last row is the
@@ -390,4 +414,13 @@ passing and 6 edges of overflow open as ``spare_grt_overflow``. The row
 clone that rebuilt release 1.0 exactly and the layouts of releases 2.0 and
 2.1 as in ``grade_west_wide`` and ``spare_pass``, and gave SIGNOFF PASS for
 all four configurations under the release bars, so release 2.1 is signed
-off.
+off. The rows ``fix_first`` and ``fix_pass`` (``runs/fix_pass.rst``) are
+release 2.2, release 2.1 with three RTL faults mended and laid out again.
+The first failed sign-off on a bench fault that planted nothing and the
+route check on -0.4 ps in the functional mode, and the second, whose
+repair on extracted wires works to a 10 ps margin, gave SIGNOFF PASS with
+every project check passing and 3 edges of overflow open as
+``fix_grt_overflow``. The row ``release_2_2`` (``runs/release_2_2.rst``) is the
+release run of a clean clone that rebuilt release 1.0 exactly and release
+2.2 as in ``fix_pass``, and gave SIGNOFF PASS for both configurations under
+the release bars, so release 2.2 is signed off.
