@@ -530,7 +530,9 @@ The three bench segments leave out three situations, which the Emory-DPD
 Specification, section 20.2, lists. The worst setup path at SS (+10.8 ps)
 runs from the band A rotator to the composite register's band sum, and the
 widened IM3 coefficient product reads +7.2 ps in the functional mode of the
-project's route check.
+project's route check. The model's self-check ``restart`` (Emory-DPD
+Specification, section 20.1) is missing from the list of self-checks in
+release 2.2's ``model/README.rst``.
 
 7 Test and CI
 =============
